@@ -1,0 +1,285 @@
+Interface
+=========
+
+Needlefish-NA has one clock input and one reset input. Every other port is
+synchronous to the rising edge of ``clk`` and is registered at the boundary
+inside the block. This page gives everything that can be seen at the ports and
+in the status registers, so that you can build a model of the block from it.
+
+Ports
+-----
+
+==================  =====  =========  ====  =========================================
+Port                Width  Direction  Edge  Function
+==================  =====  =========  ====  =========================================
+``clk``             1      in         S     Core clock, 125 MHz (shift clock in scan)
+``rst_n``           1      in         S     Reset, active low
+``evt_valid``       16     in         W     Event word valid, one bit a port
+``evt_ready``       16     out        W     Event port can take a word
+``evt_data``        256    in         W     Event words, port ``i`` on bits ``16*i+15:16*i``
+``drn_valid``       8      in         E     Drain request, one bit a landing unit
+``drn_addr``        64     in         E     Drain word address, unit ``u`` on bits ``8*u+7:8*u``
+``drn_half``        1      in         E     Counter half that drain requests read and clear
+``drn_ready``       1      out        E     Drain ports can take requests
+``drn_rvalid``      8      out        E     Drain read data valid
+``drn_rdata``       256    out        E     Drain read data, unit ``u`` on bits ``32*u+31:32*u``
+``drn_pending``     2      out        E     Operations of timestep parity ``p`` still to be written
+``rsp_valid``       1      out        E     Response word valid
+``rsp_data``        32     out        E     Response word
+``rsp_ready``       1      in         E     Response receiver can take a word
+``scan_en``         1      in         S     Scan shift enable
+``scan_mode``       1      in         S     Scan test mode
+``scan_in``         16     in         S     Scan chain inputs
+``scan_out``        16     out        S     Scan chain outputs
+==================  =====  =========  ====  =========================================
+
+Handshakes
+----------
+
+A word moves on a valid/ready channel at a rising edge of ``clk`` where both
+valid and ready are high. ``evt_ready`` and ``rsp_valid`` come from registers.
+A sender may raise ``evt_valid`` without waiting for ``evt_ready``, and must
+hold the word until it is taken. ``rsp_valid`` stays high with the same
+``rsp_data`` until the word is taken.
+
+The drain channel has no ready per unit. While ``drn_ready`` is high, every
+request (``drn_valid[u]`` high at an edge) is accepted at that edge. Requests
+at an edge where ``drn_ready`` is low are ignored.
+
+Event words
+-----------
+
+Bit 15 tells a spike from a configuration word.
+
+=======  ===================================================
+Bits     Spike word (bit 15 = 0)
+=======  ===================================================
+15       0
+14       Timestep parity: the counter half that the spike lands in
+13:11    Must be 0, ignored
+10:0     Axon
+=======  ===================================================
+
+The routing bank of a spike is ``axon[1:0]`` and its head descriptor is entry
+``axon[10:2]`` of that bank.
+
+Configuration words (bit 15 = 1) are valid only on port 0. On ports 1 to 15 a
+configuration word is accepted, dropped, and sets error bit 9.
+
+Configuration packets
+---------------------
+
+Bits 14:12 of a configuration word give its kind.
+
+=====  ===========  =========================================================
+Kind   Name         Other bits
+=====  ===========  =========================================================
+001    DESC         ``[10:9]`` bank, ``[8:0]`` entry. Three DATA words follow.
+010    SCALE        ``[10:8]`` integration core, ``[7:0]`` unsigned scale
+011    STATUS       ``[11]`` clear after read, ``[2:0]`` register index
+100    DATA         ``[11:0]`` payload
+other  (malformed)  none
+=====  ===========  =========================================================
+
+Bit 11 of DESC and SCALE words is ignored. A descriptor write is a DESC word
+followed by three DATA words on port 0, carrying descriptor bits 11:0, 23:12 and
+35:24 in that order. Spikes on port 0 may stand between the words of a packet
+and are handled as usual. Error bit 8 is set in these cases:
+
+- A word of an unlisted kind is dropped.
+- A DATA word outside a descriptor write is dropped.
+- A DESC, SCALE or STATUS word that arrives while a descriptor write still
+  waits for DATA words discards the incomplete write. The new word is then
+  carried out as usual, so a STATUS word still gets its response.
+
+Bit 11 of a STATUS word matters only for the ERRORS register.
+
+Descriptors
+-----------
+
+==========  ======  ==========================================================
+Bits        Field   Meaning
+==========  ======  ==========================================================
+2:0         core    Integration core, and so landing unit, of the run
+11:3        base    First neuron of the run
+17:12       length  Run length less one (1 to 64 neurons)
+25:18       weight  Signed weight, two's complement
+34:26       next    Entry of the next descriptor in the same bank
+35          last    The chain ends with this descriptor
+==========  ======  ==========================================================
+
+A spike reads the head descriptor at ``axon[10:2]`` and then, while ``last``
+is 0, the descriptor at ``next``. A chain stays inside its bank. Any entry that
+no live axon uses as its head can hold a chained descriptor. The routing SRAMs
+are not cleared by reset: write every entry that a spike can reach before the
+first spike. A walk stops after 512 descriptors. If the 512th is not marked
+``last``, error bit ``bank`` (0 to 3) is set, and the 512 descriptors read are
+all expanded.
+
+Each descriptor's run covers neurons ``base`` to ``base + length``. A run that
+would pass neuron 511 is clipped at 511, and error bit ``4 + bank`` is set. The
+increment of every neuron in the run is ``weight * scale[core]``, a signed
+16-bit value (-32640 to 32385). Every scale is 1 after reset.
+
+Counters
+--------
+
+Each integration core has 1024 counters: 512 neurons in each of two halves.
+Counter word ``{half, neuron[8:1]}`` of landing unit ``core`` holds the even
+neuron in bits 15:0 and the odd neuron in bits 31:16. Counters are signed
+16-bit and saturate at -32768 and 32767. After reset every counter is 0.
+
+A spike of parity ``p`` adds the increment of each neuron in each run of its
+chain into counter half ``p``. Increments to one counter are summed exactly in
+groups of at most four operations, and each group is added to the counter with
+one saturation. Each drain of a word returns it and sets it to zero.
+
+Saturation with both signs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grouping of increments is not visible at the ports. Where every increment
+to a counter between two drains has one sign, the result equals the
+saturated exact sum. Where both signs meet, the result can differ from the
+saturated exact sum, and then lies between the two bounds below, for a start
+value ``c`` and increments ``i1 .. in`` in order of arrival.
+
+- Upper bound: ``sat(c + sum of the negative increments)``, then the positive
+  increments added with saturation after each.
+- Lower bound: ``sat(c + sum of the positive increments)``, then the negative
+  increments added with saturation after each.
+
+For example, ``c = 0`` with +32000, +32000 and -32000 gives 767 when each is
+added alone and 32000 when all three are summed first. The bounds are 767 and
+32000.
+
+A counter that stays within -32768 to 32767 at every partial sum equals the
+exact sum in any grouping.
+
+Drains
+------
+
+A drain request for unit ``u`` at word address ``a``, accepted at edge 0, reads
+counter word ``{drn_half, a}`` and clears it. ``drn_rvalid[u]`` is high for
+one cycle after edge 3 with the word on ``drn_rdata``. A request can be made at
+every edge. Drains take priority over landing in their unit.
+
+``drn_half`` is sampled together with each request.
+
+Order on one word
+-----------------
+
+Each operation is counted exactly once: either in the value that a drain of
+its word returns, or in the word that the drain leaves. Every operation whose
+counter word was written at or before the edge that accepts the drain request
+is in the returned value. For an operation still in flight when the drain is
+accepted, the order is free. Operations from several expanders that meet on
+one word in one cycle are summed, in no visible order. The queue combines an
+operation into a waiting entry of the same word, which can be seen only
+through saturation.
+
+A drain request every cycle on one unit holds back its landing for as long as
+it lasts, and operations for that unit then wait, with back pressure to the
+expanders. No operation is lost. This is why the timestep protocol below waits
+on ``drn_pending`` before draining.
+
+Timestep protocol
+-----------------
+
+``drn_pending[p]`` is high while an accepted spike of parity ``p`` still has
+operations to write. For a spike accepted at edge A, a receiver that samples
+``drn_pending`` at edge A+2 or later sees it high until the spike's last
+operation is written. After the write at edge W, a sample at edge W+2 or later
+sees it low, unless another spike of parity ``p`` is in flight.
+
+The integration cores and feature cores follow this barrier:
+
+1. The feature cores send every spike of timestep ``t`` (parity ``t % 2``).
+2. The integration cores sample ``drn_pending[t % 2]`` from edge A+2 on,
+   where A is the edge that accepted the last spike of ``t``, and wait until
+   it is low.
+3. They set ``drn_half`` to ``t % 2`` and drain.
+4. No spike of timestep ``t + 2`` is sent, and ``drn_half`` does not change,
+   until every integration core has received its last drain data of
+   timestep ``t``. Spikes of timestep ``t + 1`` may be sent throughout.
+
+A spike of parity ``p`` sent while half ``p`` is being drained can be split
+between the drained value and the next timestep, so rule 4 is needed.
+
+Configuration order
+-------------------
+
+A descriptor or scale write takes effect after every spike that was accepted
+on port 0 before the write's last word, and before every spike that is
+accepted on port 0 after it. Against spikes on ports 1 to 15 the order is
+free: such a spike that is accepted close to the write, or that waits in its
+port for a busy bank, may use the old or the new tables. Send configuration
+while ports 1 to 15 are quiet when that matters. While a write waits, the bank
+switch grants no spike, so writes hold spike traffic for the depth of the
+pipeline. Status reads do not wait.
+
+Status registers
+----------------
+
+A STATUS word with index ``r`` returns one response word. The register is
+sampled at an edge between the one that accepts the STATUS word and the one
+where ``rsp_valid`` rises, so events in that window may or may not be counted.
+While ``rsp_valid`` is high and not taken, the block takes no more words from
+port 0.
+
+=====  ==========  ==========================================================
+Index  Name        Value
+=====  ==========  ==========================================================
+0      ID          ``0x4E464E41``
+1      ERRORS      Sticky error bits, listed below. With bit 11 of the STATUS
+                   word set, every bit that is returned is cleared.
+2      SPIKES      Spikes accepted on all ports, modulo 2^32
+3      OPERATIONS  Counter-word operations sent by the expanders through the
+                   crossbar, modulo 2^32. Each operation counts once, however
+                   it is combined later. Drains and the reset clear do not
+                   count.
+4      STATE       ``[1:0]`` drn_pending, ``[2]`` drn_half, ``[15:8]``
+                   QUEUE_ENTRIES
+5-7    (reserved)  0
+=====  ==========  ==========================================================
+
+======  ===================================================================
+Bit     Error (ERRORS register)
+======  ===================================================================
+3:0     Walk of bank ``j`` stopped at 512 descriptors without ``last``
+7:4     Run in bank ``j`` clipped at neuron 511
+8       Malformed configuration word or packet
+9       Configuration word on ports 1 to 15
+31:10   0
+======  ===================================================================
+
+Reset
+-----
+
+``rst_n`` is sampled by a two-stage synchronizer on ``clk`` both when it falls
+and when it rises, so that no SRAM access is cut off between edges. Two edges
+after ``rst_n`` falls the whole block is in reset. In scan mode
+(``scan_mode`` high) ``rst_n`` acts directly.
+
+Let E be the first edge that samples ``rst_n`` low. Where ``rst_n`` falls
+close to an edge, E can be that edge or the next one. The block is in reset
+from edge E+1 on. Every word accepted before E+2 that has not yet been fully
+handled is lost, and so is a response word that is not yet taken (``rsp_valid``
+falls without a transfer). A descriptor or scale write whose last word was
+accepted but that was not yet applied is lost too, so repeat any write that
+was in progress after a reset. The minimum reset is ``rst_n`` low across 3
+rising edges of ``clk``.
+
+After ``rst_n`` rises, each landing unit writes zero to all 512 counter words
+through both SRAM ports, which takes 256 cycles. Until every unit is done,
+``evt_ready``, ``drn_ready`` and ``rsp_valid`` stay low, and drain requests
+are ignored. ``drn_ready`` and every ``evt_ready`` rise at the same edge, at
+most 262 edges after ``rst_n`` is first sampled high. The routing descriptors
+keep their contents, and the scales and status registers are reset.
+
+Latency
+-------
+
+With nothing contending, a spike accepted at edge 0 has its first counter word
+written at edge 9 at the latest. A drain request accepted at edge 0 returns its
+data after edge 3. Sustained landing is four counter words a cycle where the
+runs in progress in the four banks go to four different integration cores.

@@ -1,0 +1,187 @@
+Needlefish-NA specification
+===========================
+
+Needlefish-NA is the remote-store network adapter of the event-vision
+processor. Sixteen feature cores store spike events into it on the west edge.
+Each event is looked up in one of four routing banks, its fan-out is expanded
+into counter-word operations, and these land in the counter memories of eight
+integration cores, which drain them on the east edge. The block is one flat
+level in IHP SG13G2 at 125 MHz with twelve SRAMs. What you can see at the
+ports and status registers is given in the interface page. This page gives
+the units, the pipeline, the clocking and the physical plan.
+
+Units
+-----
+
+=====================  =====  ==============================================
+Unit                   Count  Function
+=====================  =====  ==============================================
+``nf_ingress``         16     Two-entry skid buffer at each event port. Port 0
+                              also passes configuration words.
+``nf_bank_switch``     1      One round-robin arbiter per bank over the 16
+                              ports, with a registered output per bank.
+``nf_route_lookup``    4      Routing SRAM (512 x 64, single port) and the
+                              chain walk, one descriptor a cycle.
+``nf_expander``        4      Two descriptors in hand, one counter-word
+                              operation a cycle, increment = weight x scale.
+``nf_crossbar``        1      Four expanders to eight landing units,
+                              registered at both ends.
+``nf_landing_unit``    8      Lane skid buffers, combining queue,
+                              read-modify-write pipeline, drain port, counter
+                              SRAM (512 x 32, two port).
+``nf_config_port``     1      Packet decoder, status registers and response
+                              channel.
+=====================  =====  ==============================================
+
+The SRAMs (``nf_sram_route``, ``nf_sram_counter``), the clock gate
+(``nf_clock_gate`` around sg13g2_slgcp_1) and the reset synchronizer
+(``nf_reset_sync``) sit behind wrappers. Each SRAM wrapper ties ``A_DLY`` and
+``B_DLY`` to 1, sets every bit-mask input and holds the BIST inputs inactive.
+
+Pipeline
+--------
+
+The table gives the edge at which each stage registers its result, for a
+spike accepted at edge 0 when nothing contends.
+
+====  =========================================================
+Edge  Stage
+====  =========================================================
+0     Event accepted into the ingress skid buffer
+1     Bank arbiter output registered
+2     Routing SRAM read
+3     Descriptor registered from the SRAM outputs
+4     First operation registered in the expander, with its increment
+5     Operation registered in the landing unit's lane skid buffer
+6     Queue entry written
+7     Counter SRAM read on port A
+8     Read data registered
+9     Result written on port B
+====  =========================================================
+
+A drain request registered at edge 0 is issued at edge 1, its read data is
+registered at edge 2, and the bypassed old value leaves from the
+``drn_rdata`` register at edge 3, together with the write of zero.
+
+Chain walk
+~~~~~~~~~~
+
+The next pointer and last flag go from the routing SRAM outputs straight to
+its address mux, so a chain is read at every edge. Both ends of that path are
+the SRAM's own clock pin, so it has about 1 ns of slack at the slow corner
+(6.48 ns clock to output). A read is issued only when its descriptor has a
+place to go. The SRAM output holds its value until the next read, so a stalled
+walk resumes from the held next pointer. A walk stops after 512 descriptors,
+with a sticky error if the last one read is not marked last. The bank is then
+free again, and a configuration packet queued behind a spike on port 0 gets
+through.
+
+Expander
+~~~~~~~~
+
+Each expander holds two descriptors. Every cycle it sends one operation from
+the older descriptor whose landing unit can take it, else from the younger.
+Operations of one descriptor leave in word order. A run is clipped at neuron
+511 with a sticky error. The first word of a run that starts on an odd neuron
+masks the even counter, and the last word of a run that ends on an even
+neuron masks the odd counter.
+
+Landing unit
+~~~~~~~~~~~~
+
+The landing unit is the critical part of the block. Each unit has four lane
+skid buffers, one for each expander, a combining queue of ``QUEUE_ENTRIES``
+entries and a read-modify-write pipeline in front of its counter SRAM.
+
+A lane's ready signal is a register in the landing unit. The expander sees it
+one cycle later and registers an operation, which reaches the lane register
+one edge after that. The skid buffer therefore holds every operation that can
+still arrive after ready falls, so the queue depth does not have to cover the
+round trip.
+
+Up to four operations enter the queue each cycle. Operations that meet on one
+word are summed, and a sum that matches a waiting entry adds into it.
+Otherwise it takes a free entry. An entry holds one exact 18-bit increment for
+each of its two counters and takes at most four operations, so its sums cannot
+overflow. An entry that is issued in the same cycle is not added into.
+
+Each cycle the issue stage sends a drain request if one is waiting, else the
+oldest entry. Port A reads at edge n, the read data is registered at n+1, and
+port B writes the saturated sum at n+2. A read at edge n can miss the writes
+at n and n+1, which belong to the two operations issued just before it. Both
+results are kept in bypass registers with their addresses, and the youngest
+match replaces the read data.
+
+A drain is an operation of the same pipeline whose new value is zero. It
+returns the bypassed old value, so it contains every increment issued before
+it, and an increment issued after it lands in the cleared word.
+
+After reset each unit writes zero to all 512 words, through both ports at once
+in 256 cycles.
+
+Registers that drive SRAM address and data pins have no reset. The SRAM
+enables come from registers on the synchronized reset.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+A descriptor or scale write is applied only when the bank switch has stopped
+granting (``hold``) and the bank switch, every route lookup and every
+expander are empty (``quiet``). It is then written in one cycle, and grants
+resume. Every spike accepted before the write's last word has then been fully
+expanded with the old tables, and every later spike on port 0 uses the new
+ones. Port 0 is in order, so its earlier spikes have all left the ingress
+buffer before the write's last word reaches the configuration port. A spike
+on another port can wait in its ingress buffer behind a busy bank, so the
+order against ports 1 to 15 is free.
+
+Timestep status
+~~~~~~~~~~~~~~~
+
+Every unit reports the parities of the spikes, descriptors and operations
+that it holds, from its registers. The top ORs these into the ``drn_pending``
+register, so the flag is set at the edge after a spike is accepted and
+cleared at the edge after the last write of its parity.
+
+Reset
+-----
+
+``rst_n`` is sampled by a two-stage synchronizer in both directions, and the
+synchronized reset clears every register with a reset. Assertion therefore
+lands on a clock edge too. An asynchronous assertion could change an SRAM
+enable inside the SRAM's setup and hold window and leave a routing descriptor
+half written, and the routing SRAMs are not cleared after reset. In scan mode
+the synchronizer is bypassed.
+
+Clocks, modes and test
+----------------------
+
+====  =========  ====  =======  ============================
+Mode  Clock      Port  Period   Case analysis
+====  =========  ====  =======  ============================
+func  core_clk   clk   8.0 ns   scan_en = 0, scan_mode = 0
+shift shift_clk  clk   40.0 ns  scan_en = 1, scan_mode = 1
+====  =========  ====  =======  ============================
+
+Uncertainty is 0.24 ns for setup and 0.04 ns for hold, with 5% OCV on cells
+and nets. Transitions are limited to 1.2 ns. Every register group with an
+enable is clocked through a clock gate whose ``SCE`` pin is ``scan_en``.
+Sixteen scan chains of equal length run from ``scan_in[15:0]`` to
+``scan_out[15:0]``, stitched by location. The SRAMs are not on chains, and no
+chain ends on the synchronizer's first stage.
+
+Port budgets
+------------
+
+===============================  ==========  ===========================
+Ports                            Budget      Clock
+===============================  ==========  ===========================
+``evt_*``                        3.6 ns      core_clk
+``drn_*``                        3.2 ns      core_clk
+``rsp_*``                        4.4 ns      core_clk
+``scan_in``, ``scan_out``        8.0 ns      shift_clk
+===============================  ==========  ===========================
+
+Budgets count from the mean clock arrival at the registers. Every port is
+registered at the boundary. The driving cell is sg13g2_buf_4 and the load is
+20 fF.
