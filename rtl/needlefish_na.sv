@@ -2,7 +2,7 @@
 module needlefish_na
   import nf_pkg::*;
 #(
-  parameter int QUEUE_ENTRIES = 32
+  parameter int QUEUE_ENTRIES = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -89,7 +89,6 @@ module needlefish_na
   logic [CORES-1:0][BANKS-1:0]             lane_ready;
   logic [CORES-1:0]                        clear_done;
   logic [CORES-1:0][1:0]                   landing_pending;
-  logic [CORES-1:0]                        op_written;
 
   logic [1:0] pending_any;
 
@@ -218,7 +217,7 @@ module needlefish_na
       .drn_rdata    (drn_rdata[32*u +: 32]),
       .clear_done   (clear_done[u]),
       .pending      (landing_pending[u]),
-      .op_written   (op_written[u])
+      .op_written   ()
     );
   end
 
@@ -244,7 +243,7 @@ module needlefish_na
     .clip_error     (clip_error),
     .stray_config   (|stray_config),
     .spike_accepted (spike_accepted),
-    .op_written     (op_written),
+    .op_sent        (op_valid),
     .drn_pending    (drn_pending),
     .drn_half       (drn_half),
     .rsp_valid      (rsp_valid),
