@@ -15,9 +15,10 @@ set counter_width 685.49
 set counter_height 219.77
 
 # Split the width between west strip and centre column
-# The west strip is kept at 130 um unless the centre column would fall under 240 um.
+# The west strip is kept at 130 um unless the centre column would fall under 245 um,
+# which leaves room for the landing column's snap to the site grid above the 240 um floor.
 set spare [expr {$core_x1 - $core_x0 - $route_width - $counter_width}]
-set west_width [expr {min(150.0, max(110.0, min(130.0, $spare - 240.0)))}]
+set west_width [expr {min(150.0, max(110.0, min(130.0, $spare - 245.0)))}]
 set west_width [expr {0.48 * floor($west_width / 0.48)}]
 set centre_width [expr {$spare - $west_width}]
 if {$centre_width < 240.0} {

@@ -1,0 +1,58 @@
+# Needlefish-NA build
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR ?= $(PROJECT_DIR)/build/needlefish_na
+SIGNOFF_CONFIG = signoff/needlefish_na.toml
+SHELL = /bin/bash
+
+include tools/tools.mk
+-include model/model.mk
+
+.PHONY: all ci lock function bench unit early check-floorplan check-floorplan-self signoff clean
+
+all: place
+
+# Sign-off limits against their locked copies
+lock:
+	signoff lock
+
+# Testbench, design description and mutants by the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Testbench runs in the simulator
+bench:
+	bash tb/run_bench.sh
+
+# Unit-level testbenches
+unit:
+	bash tests/landing/run.sh
+	bash tests/front/run.sh
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Floorplan targets on the placed design
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk \
+	--netlist $(SYNTH_NETLIST) --fastroute flow/scripts/fastroute.tcl \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+check-floorplan: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK) --def $(PLACED_DEF)
+
+# Show the floorplan check failing on a DEF with one event pin moved east
+check-floorplan-self: $(PLACED_DEF)
+	python3 scripts/make_bad_def.py $(PLACED_DEF) $(BUILD_DIR)/bad_pin.def
+	if $(FLOORPLAN_CHECK) --def $(BUILD_DIR)/bad_pin.def; then \
+		echo "check-floorplan-self: the check passed a bad DEF"; exit 1; \
+	else \
+		echo "check-floorplan-self: the check failed the bad DEF, as it must"; \
+	fi
+
+ci: lock function unit placed-report check-floorplan check-floorplan-self early
+
+clean:
+	rm -rf $(BUILD_DIR)
