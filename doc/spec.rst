@@ -156,12 +156,12 @@ the synchronizer is bypassed.
 Clocks, modes and test
 ----------------------
 
-====  =========  ====  =======  ============================
-Mode  Clock      Port  Period   Case analysis
-====  =========  ====  =======  ============================
-func  core_clk   clk   8.0 ns   scan_en = 0, scan_mode = 0
-shift shift_clk  clk   40.0 ns  scan_en = 1, scan_mode = 1
-====  =========  ====  =======  ============================
+=====  =========  ====  =======  ============================
+Mode   Clock      Port  Period   Case analysis
+=====  =========  ====  =======  ============================
+func   core_clk   clk   8.0 ns   scan_en = 0, scan_mode = 0
+shift  shift_clk  clk   40.0 ns  scan_en = 1, scan_mode = 1
+=====  =========  ====  =======  ============================
 
 Uncertainty is 0.24 ns for setup and 0.04 ns for hold, with 5% OCV on cells
 and nets. Transitions are limited to 1.2 ns. Every register group with an
