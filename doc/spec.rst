@@ -185,3 +185,70 @@ Ports                            Budget      Clock
 Budgets count from the mean clock arrival at the registers. Every port is
 registered at the boundary. The driving cell is sg13g2_buf_4 and the load is
 20 fF.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized area at ``QUEUE_ENTRIES`` = 10.
+Utilization counts the standard cells after scan insertion and before repair
+and clock tree, plus the SRAMs, over the core.
+
+==============================  ===================================
+Item                            Value
+==============================  ===================================
+Cells after scan swap           1,542,302 um2 (12,365 flops)
+SRAMs                           1,805,611 um2
+Core at 62% and 1.6:1           1836.96 x 2940.84 um
+Die                             1877.28 x 3003.65 um (5.639 mm2)
+Starting utilization            61.97%
+==============================  ===================================
+
+Every SRAM blocks Metal1 to Metal4 and has its pins on one long edge. Metal5
+runs horizontally, so a north-south wire can never cross an SRAM. The core is
+cut into four horizontal bands of 734.26 um, one per routing bank, with band
+0 at the south, and into four columns.
+
+===============  =========  ===================================================
+Column           Width      Contents
+===============  =========  ===================================================
+West strip       121.92 um  Ingress buffers of the band's four event ports, and
+                            the 16-to-4 bank traffic running north and south
+Routing column   784.48 um  Routing SRAM j (MX, pins up), its lookup held along
+                            the pin edge, its expander, and queue logic above
+Centre column    245.07 um  Crossbar, clock trunk, configuration port and
+                            landing-unit logic
+Landing column   685.49 um  Counter SRAMs 2j (MX, pins up) and 2j+1 (R0, pins
+                            down), flush east, facing a 233.83 um channel
+===============  =========  ===================================================
+
+The widths follow from the core. The two SRAM columns take 1469.97 um, and the
+366.99 um that is left is split so that the centre column keeps 245 um (the
+floor is 240 um, and the landing column's snap to the site grid takes up to
+0.5 um). Each band holds two counter SRAMs of 219.77 um, their channel and a
+60 um gap between the backs of neighbouring bands' SRAMs, so the channel is
+734.26 - 2 x 219.77 - 60 = 234.72 um before the snap to rows.
+
+Each lookup's cells are held in a region along its SRAM's pin edge, because
+the chain walk runs from the SRAM's outputs back to its own address pins in
+one cycle. The landing units' queues sit beside their pipelines in the channel
+and the centre column and spill into the routing column at the same height.
+Placed density by region is recorded in the runs, and every region is under
+65% before repair.
+
+Pins
+~~~~
+
+Event ports 4j to 4j+3 sit on the west edge of band j. Drain ports 2j and
+2j+1 sit on the east edge in the lower and upper half of band j's channel. The
+drain status and response channel sit on the east edge between the backs of
+bands 1 and 2. Clock, reset and scan pins sit on the south edge of the centre
+column. Signals use Metal2 to Metal5.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails follow the rows. TopMetal1 straps run north-south and TopMetal2
+straps east-west over the core, 2.2 um wide at a pitch of 75.6 um, and the
+supply pins are on TopMetal2. Metal5 straps, 2.0 um wide at a 30 um pitch,
+cross each SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes and join
+TopMetal1. Static drop is at most 3% per rail.
