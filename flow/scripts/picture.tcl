@@ -7,7 +7,11 @@ read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_def $::env(PLACED_DEF)
 
 # Show cells, SRAMs, pins and blockages, without the power grid
-save_image -width 1200 \
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/Fill\ cell false} \
