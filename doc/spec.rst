@@ -93,11 +93,37 @@ The landing unit is the critical part of the block. Each unit has four lane
 skid buffers, one for each expander, a combining queue of ``QUEUE_ENTRIES``
 entries and a read-modify-write pipeline in front of its counter SRAM.
 
-A lane's ready signal is a register in the landing unit. The expander sees it
-one cycle later and registers an operation, which reaches the lane register
-one edge after that. The skid buffer therefore holds every operation that can
-still arrive after ready falls, so the queue depth does not have to cover the
-round trip.
+A lane's ready signal is a register in the landing unit. Ready registered at
+edge t is seen by the expander during the next cycle, which registers its
+operation at t+1, and the lane register captures it at t+2. Ready for t is
+computed from the occupancy after t-1, before the capture at t is known, so
+once ready is decided low the operations admitted by the two earlier ready
+values still arrive. The skid buffer holds these two and the operation
+captured in the previous cycle, which the queue takes one edge after capture:
+
+.. code-block:: text
+
+   depth    = 1 waiting + 2 in flight = 3
+   ready(t) = count(t-1) - pop(t) + ready(t-2) + ready(t-1) + 1 <= 3
+
+At one operation and one pop a cycle the sum is exactly 3, so ready stays
+high in steady flow. Lane valid does not enter the ready logic, which keeps
+the crossbar wire out of it. The queue depth does not have to cover the round
+trip.
+
+The heads of the four lanes are taken together into a combine stage. Heads on
+one word form one group, with exact 18-bit sums for each half (a masked half
+adds zero) and a count of 1 to 4. The queue is a ring of ``QUEUE_ENTRIES``
+slots with head and tail pointers, so allocation order is ring order and the
+head is always the oldest entry. Each cycle every group is compared with
+every live entry except the one being issued. A match adds in if the combined
+count stays at most 4. A match without room closes that entry (its count is
+set to 4) and the group takes a new slot, so each word has at most one open
+entry and a group never matches two. Groups that match nothing take slots at
+the tail in lane order. The combine stage enters the queue only while a
+registered flag says that four more entries fit, which keeps the occupancy
+count off the entry paths. When the queue is empty, the oldest group issues
+directly, which gives the write at edge 9.
 
 Up to four operations enter the queue each cycle. Operations that meet on one
 word are summed, and a sum that matches a waiting entry adds into it.
