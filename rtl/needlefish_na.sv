@@ -209,7 +209,7 @@ module needlefish_na
       .lane_valid   (lane_valid[u]),
       .lane_op      (lane_op[u]),
       .lane_ready   (lane_ready[u]),
-      .drn_enable   (block_ready),
+      .drn_enable   (drn_ready),
       .drn_valid    (drn_valid[u]),
       .drn_addr     (drn_addr[8*u +: 8]),
       .drn_half     (drn_half),
@@ -259,17 +259,19 @@ module needlefish_na
     for (int u = 0; u < CORES; u++) pending_any |= landing_pending[u];
   end
 
-  // register drain status outputs at the boundary
+  // Register drain status outputs at the boundary. drn_ready follows
+  // block_ready by one edge, so that it rises with evt_ready, which the
+  // ingress buffers register from block_ready.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       drn_pending <= '0;
       block_ready <= 1'b0;
+      drn_ready   <= 1'b0;
     end else begin
       drn_pending <= pending_any;
       block_ready <= &clear_done;
+      drn_ready   <= block_ready;
     end
   end
-
-  assign drn_ready = block_ready;
 
 endmodule
