@@ -41,7 +41,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=latency +seed=1",
+      "+test=reset +seed=1",
+      "+test=config +seed=1",
+      "+test=saturation +seed=1",
+      "+test=drains +seed=1",
+      "+test=oneword +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -223,8 +223,9 @@ Status registers
 A STATUS word with index ``r`` returns one response word. The register is
 sampled at an edge between the one that accepts the STATUS word and the one
 where ``rsp_valid`` rises, so events in that window may or may not be counted.
-While ``rsp_valid`` is high and not taken, the block takes no more words from
-port 0.
+While ``rsp_valid`` is high and not taken, the configuration port takes no
+more words from port 0, so port 0 accepts only what its two-entry buffer can
+still hold.
 
 =====  ==========  ==========================================================
 Index  Name        Value

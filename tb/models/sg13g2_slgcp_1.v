@@ -1,0 +1,17 @@
+// Clock gate cell for simulation
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latched;
+
+  // transparent while CLK is low
+  always @(*)
+    if (!CLK) enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
