@@ -59,7 +59,7 @@ First review
        descriptor.
      - serious
      - Next pointer and last flag from the SRAM outputs to the address mux.
-     - ``+test=chains``; placed timing of the path.
+     - ``+test=oneword``; placed timing of the path.
    * - 6
      - With 2048 axons every entry is a head, so a chained descriptor
        overwrites another axon's head.
