@@ -168,11 +168,13 @@ every edge. Drains take priority over landing in their unit.
 Order on one word
 -----------------
 
-Each operation is counted exactly once: either in the value that a drain of
-its word returns, or in the word that the drain leaves. Every operation whose
-counter word was written at or before the edge that accepts the drain request
-is in the returned value. For an operation still in flight when the drain is
-accepted, the order is free. Operations from several expanders that meet on
+Each operation is counted exactly once: either in the value that one drain
+of its word returns, or in the word that the last drain leaves. A drain
+returns every operation on its word that was not returned by an earlier
+drain and whose write came at or before the edge that accepts the drain
+request. Two drains of one word one cycle apart are served in order, and the
+second returns only what was written between them. For an operation still in
+flight when a drain is accepted, the order is free. Operations from several expanders that meet on
 one word in one cycle are summed, in no visible order. The queue combines an
 operation into a waiting entry of the same word, which can be seen only
 through saturation.

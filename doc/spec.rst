@@ -140,7 +140,24 @@ match replaces the read data.
 
 A drain is an operation of the same pipeline whose new value is zero. It
 returns the bypassed old value, so it contains every increment issued before
-it, and an increment issued after it lands in the cleared word.
+it, and an increment issued after it lands in the cleared word. Its zero
+write goes through the bypass registers like any result, because a drain or
+an operation two cycles later meets the same read-during-write hazard.
+
+The landing pipeline was model-checked before its RTL was written (the
+protocol models' guide gives the sizes and what they leave out). The model
+settled these rules, which the RTL keeps:
+
+- An issued entry's slot is free only from the next edge, and nothing
+  combines into it at the edge where it is issued.
+- Lanes enter in lane order, and an operation whose word's entry is full
+  takes a new entry, so each word has at most one open entry and the address
+  match is one-hot.
+- The lane skid depth of 3 counts the lane input register.
+
+The timestep model showed that rule 4 of the barrier needs both of its holds
+(no spike of t+2, no change of ``drn_half``), and that the wait of step 2 must
+start at the edge that accepts the last spike.
 
 After reset each unit writes zero to all 512 words, through both ports at once
 in 256 cycles.
