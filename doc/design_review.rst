@@ -213,3 +213,43 @@ Review of the changed plan
      - minor
      - Stated as the reset's effect.
      - ``+test=reset``.
+
+Protocol model counterexamples
+------------------------------
+
+Each variant of the protocol models that must fail gives a counterexample,
+and each counterexample is a test case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 50 46
+
+   * - #
+     - Counterexample
+     - Test
+   * - M1
+     - With the bypass one edge off, drains of one word accepted at edges 1
+       and 3 read undefined data at edge 4, as the first writes zero.
+     - ``+test=drains`` (drains of one word two cycles apart);
+       ``tests/landing`` collision runs.
+   * - M2
+     - With the bypass one edge off, operations on one word issued at edges
+       4 and 6 lose the first increment.
+     - ``+test=drains`` (same word 1, 2 and 3 cycles apart);
+       ``tests/landing``.
+   * - M3
+     - A ready that ignores the operation already in the expander register
+       drops it when drains hold the queue full.
+     - ``tests/landing`` (four lanes with a drain every cycle).
+   * - M4
+     - Without rule 4, a spike of timestep t+2 lands in half t before the
+       last integration core has drained it.
+     - ``+test=drains`` follows rule 4; ``model/timestep.m``.
+   * - M5
+     - Without the drn_half hold, one core switches the half while another
+       still drains.
+     - ``+test=drains``; ``model/timestep.m``.
+   * - M6
+     - A wait of one edge in step 2 samples drn_pending before it rises and
+       drains a word before its first write.
+     - ``+test=drains`` and ``+test=latency`` (drn_pending high at A+2).
