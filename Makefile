@@ -6,9 +6,11 @@ SIGNOFF_CONFIG = signoff/needlefish_na.toml
 SHELL = /bin/bash
 
 include tools/tools.mk
+include tools/checks.mk
 -include model/model.mk
 
-.PHONY: all ci lock function bench unit early check-floorplan check-floorplan-self signoff clean
+.PHONY: all ci lock function bench unit early check-floorplan check-floorplan-self \
+	check-clocks check-hold-cells signoff clean
 
 all: place
 
@@ -52,7 +54,16 @@ check-floorplan-self: $(PLACED_DEF)
 		echo "check-floorplan-self: the check failed the bad DEF, as it must"; \
 	fi
 
-ci: lock function unit placed-report check-floorplan check-floorplan-self early
+# Clock insertion, SRAM clock lead and clock-pin slew at every corner and mode
+check-clocks: $(CHECK_DEF)
+	CLOCK_DEF=$(CHECK_DEF) CLOCK_WORK=$(CHECKS_DIR)/clocks/$(CHECK_STAGE) \
+		openroad -no_init -exit -threads 4 scripts/check_clocks.tcl
+
+# Hold buffers and delay cells against 2% of the cell area
+check-hold-cells: $(CHECK_DEF)
+	HOLD_DEF=$(CHECK_DEF) openroad -no_init -exit -threads 1 scripts/check_hold_cells.tcl
+
+ci: lock function unit xcheck placed-report check-floorplan check-floorplan-self early
 
 clean:
 	rm -rf $(BUILD_DIR)
