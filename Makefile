@@ -63,7 +63,8 @@ check-clocks: $(CHECK_DEF)
 check-hold-cells: $(CHECK_DEF)
 	HOLD_DEF=$(CHECK_DEF) openroad -no_init -exit -threads 1 scripts/check_hold_cells.tcl
 
-ci: lock function unit xcheck placed-report check-floorplan check-floorplan-self early
+ci: lock function unit xcheck placed-report check-floorplan check-floorplan-self early \
+	scan-shift equiv
 
 clean:
 	rm -rf $(BUILD_DIR)
