@@ -59,17 +59,24 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scripts/scan_stitch.tcl
 export SCAN_CHAINS = 16
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)scripts/reset_tree.tcl
 
 # Clock tree
-# The cells' fanout limit of 8 binds the tree's leaves too.
+# The cells' fanout limit of 8 binds the tree's leaves too. Single-strength buffers are left out,
+# since on long branches they took the SRAM read registers 0.7 ns late.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export PRE_CTS_TCL = $(FLOW_DIR)scripts/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)scripts/post_cts.tcl
+export SRAM_CLOCK_LEAD = 0.5
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)scripts/route_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/post_route.tcl
 
 # Finishing
 # Decap cells break rule M1.b, so only fill cells are placed.

@@ -91,3 +91,18 @@ for {set j 0} {$j < $bands} {incr j} {
     puts [format "Macros: lookup %d held to %.1f um of the pin edge with %d cells" $j \
         [expr {double($right - $left + 2 * $margin) / $dbu}] $members]
 }
+
+# Keep the placer's cells out of the narrow ways that the wires between columns must take
+# Beside each row of routing SRAMs, which block Metal1 to Metal4, the west strip is the only way north
+# for the bank traffic west of the centre column, and every landing channel is entered at its mouth.
+# Cells of their own took the tracks that the passing wires need. The blockages are soft, so that
+# repairs may still use them.
+for {set j 0} {$j < $bands} {incr j} {
+    set lower [lindex $lower_y $j]
+    set strip [keep_out $core_x0 [expr {max($core_y0, $lower - $halo)}] [expr {$route_x0 - $halo}] \
+        [expr {$lower + $route_height + $halo}]]
+    $strip setSoft
+    set mouth [keep_out [expr {$counter_x0 - $halo - 40}] [lindex $channel_y0 $j] [expr {$counter_x0 + 40}] \
+        [lindex $channel_y1 $j]]
+    $mouth setSoft
+}

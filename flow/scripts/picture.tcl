@@ -1,10 +1,10 @@
-# Picture of the placed design
+# Layout picture
 
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-read_def $::env(PLACED_DEF)
+read_def $::env(LAYOUT_DEF)
 
 # Show cells, SRAMs, pins and blockages, without the power grid
 set width 1200
@@ -16,4 +16,4 @@ save_image -width $width \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/Fill\ cell false} \
     -display_option {Blockages/Placement true} \
-    $::env(PLACED_PICTURE)
+    $::env(LAYOUT_PICTURE)
