@@ -5,14 +5,16 @@ BUILD_DIR ?= $(PROJECT_DIR)/build/needlefish_na
 SIGNOFF_CONFIG = signoff/needlefish_na.toml
 SHELL = /bin/bash
 
+CHECK_STAGE ?= 6_final
+
 include tools/tools.mk
 include tools/checks.mk
 -include model/model.mk
 
 .PHONY: all ci lock function bench unit early check-floorplan check-floorplan-self \
-	check-clocks check-hold-cells signoff clean
+	check-clocks check-hold-cells check-routed check-routed-self signoff clean
 
-all: place
+all: final
 
 # Sign-off limits against their locked copies
 lock:
@@ -63,8 +65,36 @@ check-clocks: $(CHECK_DEF)
 check-hold-cells: $(CHECK_DEF)
 	HOLD_DEF=$(CHECK_DEF) openroad -no_init -exit -threads 1 scripts/check_hold_cells.tcl
 
+# Routed layout: structure and constraints in each mode, router DRC and slack
+ROUTED_DIR = $(CHECKS_DIR)/routed
+ROUTED_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/base
+ROUTED_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/base
+ROUTED_GATE = python3 scripts/check_routed.py --pending signoff/pending \
+	--structure $(ROUTED_DIR)/func.log $(ROUTED_DIR)/shift.log
+
+check-routed: final layout-report
+	mkdir -p $(ROUTED_DIR)
+	for mode in func shift; do \
+		ROUTED_DEF=$(LAYOUT_RESULTS)/6_final.def ROUTED_SDC=flow/sdc/$$mode.sdc \
+			openroad -no_init -exit -threads 4 -log $(ROUTED_DIR)/$$mode.log scripts/check_routed.tcl > /dev/null; \
+	done
+	$(ROUTED_GATE) --drc $(ROUTED_REPORTS)/5_route_drc.rpt --route-log $(ROUTED_LOGS)/5_2_route.log \
+		--timing $(ROUTED_LOGS)/6_final_{func,shift}_{slow,fast}.log
+
+# Show the gate failing on a router marker and a negative slack
+check-routed-self: check-routed
+	mkdir -p $(ROUTED_DIR)/bad
+	printf 'violation type: Short\n\tsrcs: net_a net_b\n' > $(ROUTED_DIR)/bad/drc.rpt
+	sed 's/setup WNS \([0-9]\)/setup WNS -\1/' $(ROUTED_LOGS)/6_final_func_slow.log > $(ROUTED_DIR)/bad/6_final_func_slow.log
+	if $(ROUTED_GATE) --drc $(ROUTED_DIR)/bad/drc.rpt --route-log $(ROUTED_LOGS)/5_2_route.log \
+		--timing $(ROUTED_DIR)/bad/6_final_func_slow.log $(ROUTED_LOGS)/6_final_{func_fast,shift_slow,shift_fast}.log; then \
+		echo "check-routed-self: the gate passed a bad layout"; exit 1; \
+	else \
+		echo "check-routed-self: the gate failed the bad layout, as it must"; \
+	fi
+
 ci: lock function unit xcheck placed-report check-floorplan check-floorplan-self early \
-	scan-shift equiv
+	final layout-report check-routed check-routed-self scan-shift equiv check-clocks check-hold-cells
 
 clean:
 	rm -rf $(BUILD_DIR)
