@@ -23,13 +23,18 @@ LAYOUT_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/base
 PLACED_DEF = $(BUILD_DIR)/needlefish_na_placed.def
 PLACED_PICTURE = $(BUILD_DIR)/needlefish_na_placed.png
 
+# Bound the skew of laypnr's tree builder, which else delays registers for timing on its own
+# CTS_ARGS replaces the flow's CTS_CLUSTER_SIZE and CTS_BUF_LIST, so it repeats them.
+ROUTER_CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.25
+
 # The flow takes the netlist as given; -o on both keeps it from synthesizing again.
 LAYOUT = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
 	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) \
+	CTS_ARGS="$(ROUTER_CTS_ARGS)" \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route placed-report picture layout-clean
+.PHONY: synth floorplan place cts grt route final placed-report layout-report picture routed-picture layout-clean
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -40,19 +45,76 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(TOOLS_DIR)synth.tcl $(FLOW_SDC)
 	$(SYNTHESIS) $(TOOLS_DIR)synth.tcl $(QUEUE_ENTRIES) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) \
 		2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
-# Hand a new netlist to the flow, dropping every later result
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SDC)
-	mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(LAYOUT_RESULTS)/[1-6]_*
-	cp $(SYNTH_NETLIST) $@
-	cp $(FLOW_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+# Layout stages, each with the stage it reads from, the flow steps that make it,
+# the result that shows it done and the results that it and every later stage write
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+LAYOUT_STAGES = floorplan place cts grt route final
 
-# Layout stages
-floorplan place cts grt route: $(LAYOUT_RESULTS)/1_2_yosys.v
-	$(LAYOUT) $@
+floorplan_steps = do-1_synth do-floorplan
+floorplan_result = 2_floorplan.odb
+floorplan_drop = [1-6]_* route.guide
+
+place_from = floorplan
+place_steps = do-place
+place_result = 3_place.odb
+place_drop = [3-6]_* route.guide
+
+cts_from = place
+cts_steps = do-cts
+cts_result = 4_cts.odb
+cts_drop = [4-6]_* route.guide
+
+grt_from = cts
+grt_steps = do-5_1_grt
+grt_result = 5_1_grt.odb
+grt_drop = [56]_* route.guide
+
+route_from = grt
+route_steps = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+route_result = 5_route.odb
+route_drop = 5_[23]_* 5_route.* 6_*
+
+final_from = route
+final_steps = do-finish do-gds
+final_result = 6_final.gds
+final_drop = 6_*
+
+# Files that each stage reads, beside the results of the stage before it
+floorplan_inputs = $(SYNTH_NETLIST) $(FLOW_SDC) $(PROJECT_DIR)/flow/config.mk \
+	$(addprefix $(FLOW_SCRIPTS)/,outline.tcl scan_swap.tcl pins.tcl tracks.tcl fastroute.tcl bands.tcl macros.tcl pdn.tcl)
+place_inputs = $(addprefix $(FLOW_SCRIPTS)/,pins.tcl scan_stitch.tcl reset_tree.tcl)
+cts_inputs = $(addprefix $(FLOW_SCRIPTS)/,bands.tcl clock_trunk.tcl post_cts.tcl sram_clock.tcl sram_hold.tcl)
+grt_inputs = $(addprefix $(FLOW_SCRIPTS)/,route_layers.tcl)
+route_inputs = $(TOOLS_DIR)post_route.tcl
+final_inputs =
+cts_settings = $(ROUTER_CTS_ARGS)
+
+# Hand the netlist to the flow before the floorplan
+floorplan_first = cp $(SYNTH_NETLIST) 1_2_yosys.v && cp $(FLOW_SDC) 1_2_yosys.sdc &&
+
+floorplan: $(SYNTH_NETLIST)
+place: floorplan
+cts: place
+grt: cts
+route: grt
+final: route
+
+# Run a stage when the hash of its inputs, its settings here and the stamp before it differs from
+# its own stamp, after dropping its results and every later one. Dates play no part.
+$(LAYOUT_STAGES):
+	@set -o pipefail && mkdir -p $(LAYOUT_RESULTS) && cd $(LAYOUT_RESULTS) && \
+	stamp=$(basename $($@_result)).sha256 && \
+	hash=$$( (cat $($@_inputs) $(if $($@_from),$(basename $($($@_from)_result)).sha256); echo "$($@_settings)") \
+		| sha256sum | cut -d" " -f1) && \
+	if [ -f $($@_result) ] && [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ]; then \
+		echo "$@: inputs unchanged since the last run"; \
+	else \
+		echo "$@: inputs changed, dropping $($@_drop)"; \
+		rm -f $($@_drop) && $($@_first) $(LAYOUT) $($@_steps) && echo $$hash > $$stamp; \
+	fi
 
 layout-clean:
-	rm -f $(LAYOUT_RESULTS)/[2-6]_*
+	rm -f $(LAYOUT_RESULTS)/[2-6]_* $(LAYOUT_RESULTS)/route.guide
 
 # Placed timing, density by region and DEF
 placed-report: place
@@ -61,13 +123,29 @@ placed-report: place
 			PLACED_SDC=$(PROJECT_DIR)/flow/sdc/$$mode.sdc RUN_LOG_NAME_STEM=3_placed_$$mode || exit 1; \
 	done
 
-# Picture of the placed DEF
-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) PLACED_PICTURE=$(PLACED_PICTURE) \
+# Timing, clock tree and hold cells of one stage, in each mode at each corner alone
+REPORT_STAGE ?= 6_final
+layout-report:
+	for mode in func shift; do for corner in slow fast; do \
+		$(LAYOUT) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_layout.tcl REPORT_STAGE=$(REPORT_STAGE) CORNERS=$$corner \
+			REPORT_SDC=$(PROJECT_DIR)/flow/sdc/$$mode.sdc RUN_LOG_NAME_STEM=$(REPORT_STAGE)_$${mode}_$$corner || exit 1; \
+	done; done
+
+# Pictures of the placed and the final DEF
+PICTURE = QT_QPA_PLATFORM=offscreen \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
-	$(VIEWER) -no_init -exit -threads $(NUM_CORES) \
-		-log $(BUILD_DIR)/picture.log $(PROJECT_DIR)/flow/scripts/picture.tcl
+	$(VIEWER) -no_init -exit -threads $(NUM_CORES)
+ROUTED_PICTURE = $(BUILD_DIR)/needlefish_na_routed.png
+
+picture: $(PLACED_DEF)
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(PLACED_PICTURE) \
+		$(PICTURE) -log $(BUILD_DIR)/picture.log $(FLOW_SCRIPTS)/picture.tcl
 	@echo "picture: $(PLACED_PICTURE)"
+
+routed-picture: final
+	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_PICTURE=$(ROUTED_PICTURE) \
+		$(PICTURE) -log $(BUILD_DIR)/routed_picture.log $(FLOW_SCRIPTS)/picture.tcl
+	@echo "routed-picture: $(ROUTED_PICTURE)"
 
 $(PLACED_DEF):
 	$(MAKE) -f $(TOOLS_DIR)tools.mk placed-report
