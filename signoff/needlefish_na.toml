@@ -2,10 +2,18 @@ include = "signoff/needlefish_na.limits.toml"
 design = "design.json"
 patience = 3
 
-[files]
+[vars]
 synth = "build/needlefish_na/synth/needlefish_na.v"
-def = "build/needlefish_na/results/6_final.def"
-gds = "build/needlefish_na/results/6_final.gds"
+final = "build/needlefish_na/layout/results/ihp-sg13g2/needlefish_na/base"
+
+[files]
+synth = "$synth"
+def = "$final/6_final.def"
+gds = "$final/6_final.gds"
+
+# The kit's extra rules are left out above 10,000 cells, as at a release.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
