@@ -57,7 +57,7 @@ export REMOVE_ABC_BUFFERS = 0
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scripts/post_global_place.tcl
 export SCAN_CHAINS = 16
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)scripts/reset_tree.tcl
 
