@@ -82,7 +82,7 @@ final_drop = 6_*
 # Files that each stage reads, beside the results of the stage before it
 floorplan_inputs = $(SYNTH_NETLIST) $(FLOW_SDC) $(PROJECT_DIR)/flow/config.mk \
 	$(addprefix $(FLOW_SCRIPTS)/,outline.tcl scan_swap.tcl pins.tcl tracks.tcl fastroute.tcl bands.tcl macros.tcl pdn.tcl)
-place_inputs = $(addprefix $(FLOW_SCRIPTS)/,pins.tcl scan_stitch.tcl reset_tree.tcl)
+place_inputs = $(addprefix $(FLOW_SCRIPTS)/,pins.tcl post_global_place.tcl scan_stitch.tcl port_buffers.tcl reset_tree.tcl)
 cts_inputs = $(addprefix $(FLOW_SCRIPTS)/,bands.tcl clock_trunk.tcl post_cts.tcl sram_clock.tcl sram_hold.tcl)
 grt_inputs = $(addprefix $(FLOW_SCRIPTS)/,route_layers.tcl)
 route_inputs = $(TOOLS_DIR)post_route.tcl
