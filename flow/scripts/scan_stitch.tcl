@@ -83,10 +83,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set input_net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $input connect $input_net
     }
-    set first_net [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
+    # Name added cells and nets without brackets, which netlist and parasitics readers escape differently
+    set first_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
     [[lindex $order 0] findITerm SCD] connect $first_net
     set pin_box [[lindex [$input getBPins] 0] getBBox]
-    port_buffer "scan_in_buffer\[$chain\]" $input_net $first_net [$pin_box xMin] [[$block getCoreArea] yMin]
+    port_buffer "scan_in_buffer_$chain" $input_net $first_net [$pin_box xMin] [[$block getCoreArea] yMin]
 
     # Link each flop's Q to the next one's SCD
     set previous [lindex $order 0]
@@ -111,10 +112,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbNet_destroy $tied
         }
     }
-    set output_net [odb::dbNet_create $block "scan_out_port\[$chain\]"]
+    set output_net [odb::dbNet_create $block "scan_out_port_$chain"]
     $output connect $output_net
     set last_net [net_on [$previous findITerm Q] "[$previous getName]_scan"]
     set pin_box [[lindex [$output getBPins] 0] getBBox]
-    port_buffer "scan_out_buffer\[$chain\]" $last_net $output_net [$pin_box xMin] [[$block getCoreArea] yMin]
+    port_buffer "scan_out_buffer_$chain" $last_net $output_net [$pin_box xMin] [[$block getCoreArea] yMin]
     puts "Scan: chain $chain has [llength $order] flops"
 }
