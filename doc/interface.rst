@@ -226,7 +226,9 @@ A STATUS word with index ``r`` returns one response word. The register is
 sampled at an edge between the one that accepts the STATUS word and the one
 where ``rsp_valid`` rises, so events in that window may or may not be counted.
 While ``rsp_valid`` is high and not taken, the configuration port takes no
-more words from port 0, so port 0 accepts only what its two-entry buffer can
+more words from port 0. Spikes ahead of the first configuration word in
+port 0's two-entry buffer still leave for their banks, and once a
+configuration word is at the head, port 0 accepts only what the buffer can
 still hold.
 
 =====  ==========  ==========================================================

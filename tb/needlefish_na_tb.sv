@@ -132,9 +132,13 @@ module needlefish_na_tb;
   int outstanding_responses /*verilator public_flat_rw*/;
   int stall_length /*verilator public_flat_rw*/;
   int longest_stall /*verilator public_flat_rw*/;
+  int held_words /*verilator public_flat_rw*/;
+  int most_held_words /*verilator public_flat_rw*/;
   response_event_t responses_seen [$];
 
   logic [1:0] pending_at [RING] /*verilator public_flat_rw*/;
+  bit pending_settled [2] /*verilator public_flat_rw*/;
+  int parity_accept [2] /*verilator public_flat_rw*/;
   logic half_at [RING] /*verilator public_flat_rw*/;
 
   accept_event_t accept_events [$];
@@ -153,6 +157,9 @@ module needlefish_na_tb;
   bit traffic_by_port /*verilator public_flat_rw*/;
   int traffic_gap /*verilator public_flat_rw*/;
   int traffic_axons [$];
+  int side_axons [$];
+  bit side_limited /*verilator public_flat_rw*/;
+  logic [7:0] write_cores /*verilator public_flat_rw*/;
   bit traffic_spare /*verilator public_flat_rw*/;
   int traffic_parity /*verilator public_flat_rw*/;
   bit random_drains /*verilator public_flat_rw*/;
@@ -298,6 +305,92 @@ module needlefish_na_tb;
       for (int i = 0; i < PORTS; i++) traffic_on[i] = enable && (i >= first);
     endfunction
 
+    // chains as the bench wrote them
+    static function logic [7:0] chain_cores(int axon);
+      logic [7:0] cores;
+      int entry;
+      cores = '0;
+      entry = axon / 4;
+      for (int count = 0; count < WALK_LIMIT; count++) begin
+        cores[bench_route[axon % 4][entry][2:0]] = 1'b1;
+        if (bench_route[axon % 4][entry][35]) break;
+        entry = bench_route[axon % 4][entry][34:26];
+      end
+      return cores;
+    endfunction
+
+    // descriptors of a chain that land on one counter word
+    static function int chain_visits(int axon, int core, int address);
+      int visits;
+      int entry;
+      visits = 0;
+      entry = axon / 4;
+      for (int count = 0; count < WALK_LIMIT; count++) begin
+        if (bench_route[axon % 4][entry][2:0] == core && bench_route[axon % 4][entry][11:4] == address) visits++;
+        if (bench_route[axon % 4][entry][35]) break;
+        entry = bench_route[axon % 4][entry][34:26];
+      end
+      return visits;
+    endfunction
+
+    static function bit chain_reaches(int axon, int bank, int entry);
+      int at;
+      if (axon % 4 != bank) return 0;
+      at = axon / 4;
+      for (int count = 0; count < WALK_LIMIT; count++) begin
+        if (at == entry) return 1;
+        if (bench_route[bank][at][35]) return 0;
+        at = bench_route[bank][at][34:26];
+      end
+      return 0;
+    endfunction
+
+    // Keep ports 1 to 15 on axons whose chains miss the given cores. A spike
+    // on those ports may meet a write in either order, so the writes that
+    // follow go only to these cores and to entries that no such chain reads.
+    static function void limit_side_traffic(logic [7:0] cores);
+      side_axons.delete();
+      foreach (traffic_axons[k])
+        if ((chain_cores(traffic_axons[k]) & cores) == 0) side_axons.push_back(traffic_axons[k]);
+      side_limited = 1;
+      $display("[edge %0d] ports 1 to 15 keep to %0d of %0d axons, away from cores %b", now,
+               side_axons.size(), traffic_axons.size(), cores);
+      if (side_axons.size() == 0) fail("no axon left for ports 1 to 15 while tables change");
+    endfunction
+
+    static function bit side_reaches(int bank, int entry);
+      foreach (side_axons[k]) if (chain_reaches(side_axons[k], bank, entry)) return 1;
+      return 0;
+    endfunction
+
+    static function bit free_entry(int banks, int first, int last, output int bank, output int entry);
+      for (int tries = 0; tries < 200; tries++) begin
+        bank = random_range(0, banks - 1);
+        entry = random_range(first, last);
+        if (!side_reaches(bank, entry)) return 1;
+      end
+      return 0;
+    endfunction
+
+    static function logic [7:0] two_cores();
+      int first;
+      int second;
+      first = random_range(0, CORES - 1);
+      second = (first + random_range(1, CORES - 1)) % CORES;
+      return 8'((1 << first) | (1 << second));
+    endfunction
+
+    static function int pick_core(logic [7:0] cores);
+      int core;
+      if (cores == 0) begin
+        fail("no core to pick from");
+        return 0;
+      end
+      do core = random_range(0, CORES - 1);
+      while (!cores[core]);
+      return core;
+    endfunction
+
     static function bit status_queued();
       if (presented[0] && presented_item[0].word[15:12] == {1'b1, KIND_STATUS}) return 1;
       foreach (port_queue[0][k])
@@ -346,10 +439,19 @@ module needlefish_na_tb;
       response_waiting = (rsp_valid_seen === 1'b1) && (rsp_ready !== 1'b1);
 
       // event port handshakes at this edge
+      if (!response_waiting) held_words = 0;
       for (int i = 0; i < PORTS; i++) begin
         if (presented[i] && evt_ready_seen[i] === 1'b1) begin
-          if (i == 0 && response_waiting && !reset_window(now))
-            fail("port 0 took a word while a response word waited");
+          // While a response waits, spikes ahead of the first configuration
+          // word can still leave port 0 for the bank switch. That word and
+          // every word behind it stay in the two-entry buffer.
+          if (i == 0 && response_waiting && (held_words > 0 || presented_item[0].word[15])) begin
+            held_words++;
+            if (held_words > most_held_words) most_held_words = held_words;
+            if (held_words > 2 && !reset_window(now))
+              fail($sformatf("port 0 took word %0d behind a configuration word while a response word waited",
+                             held_words));
+          end
           note_accept(i, presented_item[i]);
           presented[i] = 0;
         end
@@ -414,6 +516,27 @@ module needlefish_na_tb;
                          drn_pending, needed));
       end
 
+      // Once drn_pending[p] has shown every spike of parity p done, it stays
+      // low until the next spike of that parity is accepted.
+      for (int p = 0; p < 2; p++) begin
+        if (!checking || reset_window(now)) begin
+          pending_settled[p] = 0;
+          parity_accept[p] = now;
+        end else begin
+          if (pending_settled[p] && drn_pending[p] !== 1'b0) begin
+            fail($sformatf("drn_pending[%0d] high with no spike of that parity accepted since edge %0d",
+                           p, parity_accept[p]));
+            pending_settled[p] = 0;
+          end
+          if (spike_parity_at[now % RING][p]) begin
+            pending_settled[p] = 0;
+            parity_accept[p] = now;
+          end else if (!pending_settled[p] && drn_pending[p] === 1'b0 && now >= parity_accept[p] + 2) begin
+            pending_settled[p] = 1;
+          end
+        end
+      end
+
       // outputs known once reset has acted
       if (checking && now >= 2 &&
           $isunknown({evt_ready, drn_ready, drn_rvalid, drn_pending, rsp_valid}))
@@ -475,11 +598,12 @@ module needlefish_na_tb;
     static function void generate_traffic();
       for (int i = 0; i < PORTS; i++) begin
         if (traffic_on[i] && port_queue[i].size() == 0 && !presented[i] && traffic_axons.size() > 0 &&
-            !chance(traffic_gap)) begin
+            !(side_limited && i > 0 && side_axons.size() == 0) && !chance(traffic_gap)) begin
           int axon;
           bit parity;
           // with traffic_by_port, port i keeps to bank i % 4 so that no bank starves
-          do axon = traffic_axons[random_range(0, traffic_axons.size() - 1)];
+          if (side_limited && i > 0) axon = side_axons[random_range(0, side_axons.size() - 1)];
+          else do axon = traffic_axons[random_range(0, traffic_axons.size() - 1)];
           while (traffic_by_port && axon % 4 != i % 4);
           parity = (traffic_parity < 0) ? random32() % 2 : traffic_parity;
           send_spike(i, axon, parity, traffic_spare ? random_range(0, 7) : 0);
@@ -677,6 +801,31 @@ module needlefish_na_tb;
                        int'(signed'(result.data[31:16])), even, odd));
     endtask
 
+    // A spike on ports 1 to 15 near a write may use either table, so the
+    // model is muted for this drain and the bench takes either value.
+    static task expect_word_either(int unit, int address, int half, int first, int second, string what);
+      int count_before;
+      int start;
+      int even;
+      int odd;
+      drain_event_t result;
+      count_before = drain_results.size();
+      start = now;
+      model.mute_drains = 1;
+      drain_plan.push_back(make_slot(1 << unit, address, half));
+      while (drain_results.size() == count_before) begin
+        tick();
+        timeout(start, 2000, "drain data");
+      end
+      model.mute_drains = 0;
+      result = drain_results[count_before];
+      even = int'(signed'(result.data[15:0]));
+      odd = int'(signed'(result.data[31:16]));
+      if (even != odd || (even != first && even != second))
+        fail($sformatf("%s: unit %0d word %0d half %0d gave %0d/%0d (even/odd), expected %0d or %0d in both",
+                       what, unit, address, half, even, odd, first, second));
+    endtask
+
     static task read_every_status();
       $display("[edge %0d] reading every status register", now);
       for (int index = 0; index < 8; index++) read_status(index, index == 1);
@@ -842,6 +991,7 @@ module needlefish_na_tb;
     // workload
 
     static task test_workload();
+      int accepts_before [PORTS];
       longint ops_start;
       longint ops_end;
       int edge_start;
@@ -869,9 +1019,25 @@ module needlefish_na_tb;
       traffic_all(1);
       step(500);
       measure_operations(ops_start, edge_start);
+      foreach (accepts_before[i]) accepts_before[i] = port_accepts[i];
       step(4000);
       measure_operations(ops_end, edge_end);
       rate = real'(ops_end - ops_start) / real'(edge_end - edge_start);
+
+      // every port keeps a spike waiting, so each bank's four ports take turns
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int fewest;
+        int most;
+        fewest = 1 << 30;
+        most = 0;
+        for (int i = bank; i < PORTS; i += BANKS) begin
+          fewest = min2(fewest, port_accepts[i] - accepts_before[i]);
+          most = max2(most, port_accepts[i] - accepts_before[i]);
+        end
+        $display("bank %0d: its ports took %0d to %0d spikes in the window", bank, fewest, most);
+        if (most - fewest > 4)
+          fail($sformatf("bank %0d served its busy ports unevenly, %0d to %0d spikes", bank, fewest, most));
+      end
       $display("FIGURE landing_words_per_cycle %0.4f", rate);
       $display("FIGURE window_cycles %0d", edge_end - edge_start);
       $display("window: %0d operations in %0d cycles", ops_end - ops_start, edge_end - edge_start);
@@ -927,18 +1093,28 @@ module needlefish_na_tb;
       $display("window: %0d operations in %0d cycles", ops_end - ops_start, edge_end - edge_start);
 
       $display("[edge %0d] random: descriptor and scale writes under traffic", now);
+
+      // settle, then move ports 1 to 15 off the tables that will change
+      traffic_all(0);
+      random_drains = 0;
+      wait_quiet();
+      write_cores = two_cores();
+      limit_side_traffic(write_cores);
+      traffic_all(1);
+      random_drains = 1;
       random_status = 1;
       rsp_mode = 1;
+
+      // port 0 spikes still use every axon, so they check the order
       for (int n = 0; n < 8; n++) begin
         step(random_range(40, 120));
         if (chance(40)) begin
-          write_scale(random_range(0, 7), random_range(1, 3));
+          write_scale(pick_core(write_cores), random_range(1, 3));
         end else begin
           int bank;
           int entry;
-          bank = random_range(0, 3);
-          entry = random_range(0, 47);
-          write_descriptor(bank, entry, random_descriptor(64 + random_range(0, 63), chance(33), 6));
+          if (free_entry(BANKS, 0, 47, bank, entry))
+            write_descriptor(bank, entry, random_descriptor(64 + random_range(0, 63), chance(33), 6));
         end
       end
       step(300);
@@ -1099,6 +1275,48 @@ module needlefish_na_tb;
       wait_quiet();
     endtask
 
+    // In scan mode the synchronizer is bypassed, so the block must be in
+    // reset before the first edge that samples rst_n low. The block then
+    // runs on in scan mode, with scan_en low, until every lane has carried
+    // an operation.
+    static task scan_mode_reset();
+      int accepted;
+
+      // set a scale that the reset must restore to 1, and one chain a bank over every unit
+      write_scale(6, 4);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int k = 0; k < CORES; k++)
+          write_descriptor(bank, 300 + k, descriptor(k, 2 * (40 + bank), 1, 1, 301 + k, k == CORES - 1));
+      wait_quiet();
+      scan_mode = 1'b1;
+      step(2);
+
+      rst_n = 1'b0;
+      reset_fall = now + 1;
+      reset_events.push_back(now + 1);
+      waiting_ready = 1;
+      rise_sample = -1;
+      tick();
+      if (evt_ready !== 16'h0000 || drn_ready !== 1'b0)
+        fail($sformatf("scan mode: evt_ready %04h drn_ready %b one edge after rst_n fell", evt_ready, drn_ready));
+      step(2);
+      rst_n = 1'b1;
+      rise_sample = now + 1;
+      wait_ready();
+
+      // the routing is kept and the scale is back to 1
+      spike_at(4, spike_word(axon_of(2, 100), 1), accepted);
+      for (int bank = 0; bank < BANKS; bank++) send_spike(8 + bank, axon_of(bank, 300), 0);
+      wait_quiet();
+      expect_word(6, 77, 1, 9, 9, "spike after a scan-mode reset, scale 1");
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int unit = 0; unit < CORES; unit++)
+          expect_word(unit, 40 + bank, 0, 1, 1, $sformatf("bank %0d chain in scan mode", bank));
+      read_every_status();
+      scan_mode = 1'b0;
+      step(4);
+    endtask
+
     static task test_reset();
       int port;
       int accepted;
@@ -1202,6 +1420,9 @@ module needlefish_na_tb;
 
       $display("[edge %0d] reset: rst_n falling in each cycle of a descriptor write", now);
       for (int offset = 0; offset < 8; offset++) reset_during_write(offset);
+
+      $display("[edge %0d] reset: rst_n acting directly in scan mode", now);
+      scan_mode_reset();
       finish_run();
     endtask
 
@@ -1322,63 +1543,57 @@ module needlefish_na_tb;
       clear_words(1, (505 * 5) % 256, (505 * 5) % 256, 0);
       begin
         int long_walk;
-        int waiting;
         int visits;
-        send_spike(1, axon_of(3, 0), 0);
+
+        // Keep the walk, the spikes that wait behind it and the writes on port 0,
+        // whose order is fixed. The spike on port 9 waits too but reads no core 1 entry.
+        spike_at(0, spike_word(axon_of(3, 0), 0), long_walk);
+        send_spike(0, axon_of(3, 505), 0);
+        send_spike(0, axon_of(3, 249), 0);
         send_bubbles(9, 4);
-        send_spike(9, axon_of(3, 505), 0);
-        send_bubbles(0, 10);
+        send_spike(9, axon_of(3, 506), 0);
         write_descriptor(0, 42, bench_route[0][42]);
         write_scale(1, 5);
         wait_ports_idle();
-        long_walk = port_last_accept[1];
-        waiting = port_last_accept[9];
-        $display("spike on port 9 taken at edge %0d behind a 512-descriptor walk from edge %0d, SCALE taken at edge %0d",
-                 waiting, long_walk, last_commit_accept);
-        if (!(waiting < last_commit_accept))
-          fail("the SCALE word was taken before the waiting spike, so the order test did not happen");
+        $display("512-descriptor walk from edge %0d, spike on port 9 taken at edge %0d, SCALE taken at edge %0d",
+                 long_walk, port_last_accept[9], last_commit_accept);
         wait_quiet();
-        visits = 0;
-        for (int entry = 0; entry < 512; entry++)
-          if (bench_route[3][entry][2:0] == 1 && bench_route[3][entry][11:4] == (505 * 5) % 256)
-            visits += (entry >= 505) ? 2 : 1;
-        expect_word(1, (505 * 5) % 256, 0, visits, visits, "word of entry 505, both spikes taken before SCALE 5");
-      end
+        visits = chain_visits(axon_of(3, 0), 1, (505 * 5) % 256) + chain_visits(axon_of(3, 505), 1, (505 * 5) % 256) +
+                 chain_visits(axon_of(3, 249), 1, (505 * 5) % 256);
+        expect_word(1, (505 * 5) % 256, 0, visits, visits, "word of entry 505, every spike taken before SCALE 5");
 
-      $display("[edge %0d] config: a scale write queued on port 0 behind a spike that waits", now);
-      write_descriptor(2, 102, descriptor(1, 120, 1, 1, 0, 1));
-      write_descriptor(2, 103, descriptor(1, 124, 1, 1, 0, 1));
-      wait_quiet();
-      clear_words(1, 60, 62, 0);
-      clear_words(1, (505 * 5) % 256, (505 * 5) % 256, 0);
-      begin
-        int early;
-        int late;
-        send_spike(1, axon_of(3, 0), 0);
-        send_bubbles(0, 4);
+        $display("[edge %0d] config: a scale write queued on port 0 behind a spike that waits", now);
+        write_descriptor(2, 102, descriptor(1, 120, 1, 1, 0, 1));
+        write_descriptor(2, 103, descriptor(1, 124, 1, 1, 0, 1));
+        write_descriptor(2, 104, descriptor(1, 128, 1, 1, 0, 1));
+        wait_quiet();
+        clear_words(1, 60, 64, 0);
+        clear_words(1, (505 * 5) % 256, (505 * 5) % 256, 0);
+        spike_at(0, spike_word(axon_of(3, 0), 0), long_walk);
         send_spike(0, axon_of(3, 505), 0);
+        send_spike(0, axon_of(3, 249), 0);
         send_bubbles(10, 5);
         send_spike(10, axon_of(2, 102), 0);
-        send_bubbles(0, 6);
         write_scale(1, 6);
+        send_spike(0, axon_of(2, 104), 0);
         send_bubbles(9, 16);
         send_spike(9, axon_of(2, 103), 0);
         wait_ports_idle();
-        early = port_last_accept[10];
-        late = port_last_accept[9];
         $display("spike on port 10 taken at edge %0d, SCALE 6 at edge %0d, spike on port 9 at edge %0d",
-                 early, last_commit_accept, late);
-        if (!(early < last_commit_accept && last_commit_accept < late))
-          fail("the spikes and the SCALE word were not taken in the planned order");
+                 port_last_accept[10], last_commit_accept, port_last_accept[9]);
         wait_quiet();
-        expect_word(1, 60, 0, 5, 5, "spike taken before SCALE 6, scale 5 expected");
-        expect_word(1, 62, 0, 6, 6, "spike taken after SCALE 6");
+        expect_word(1, (505 * 5) % 256, 0, 5 * visits, 5 * visits, "word of entry 505, every spike ahead of SCALE 6");
+        expect_word(1, 64, 0, 6, 6, "spike behind SCALE 6 on port 0");
+        expect_word_either(1, 60, 0, 5, 6, "spike on port 10 near SCALE 6");
+        expect_word_either(1, 62, 0, 5, 6, "spike on port 9 near SCALE 6");
       end
 
       $display("[edge %0d] config: descriptor and scale writes under traffic", now);
       traffic_axons.delete();
       for (int bank = 0; bank < 2; bank++)
         for (int entry = 0; entry < 32; entry++) traffic_axons.push_back(axon_of(bank, entry));
+      write_cores = two_cores();
+      limit_side_traffic(write_cores);
       traffic_gap = 40;
       traffic_parity = -1;
       traffic_spare = 1;
@@ -1387,15 +1602,15 @@ module needlefish_na_tb;
       for (int n = 0; n < 16; n++) begin
         int bank;
         int entry;
-        bank = random_range(0, 1);
-        entry = random_range(0, 31);
         case (random_range(0, 3))
-          0: write_descriptor_interleaved(bank, entry,
-               descriptor(random_range(0, 7), random_range(0, 480), random_range(0, 31), random_weight(8),
-                          32 + entry, 0));
-          1: write_scale(random_range(0, 7), random_range(1, 4), random32() % 2);
+          0: if (free_entry(2, 0, 31, bank, entry))
+               write_descriptor_interleaved(bank, entry,
+                 descriptor(random_range(0, 7), random_range(0, 480), random_range(0, 31), random_weight(8),
+                            32 + entry, 0));
+          1: write_scale(pick_core(write_cores), random_range(1, 4), random32() % 2);
           2: read_status(random_range(2, 7), 0);
-          default: write_descriptor(bank, 32 + entry, random_descriptor(0, 1, 8, 31), random32() % 2);
+          default: if (free_entry(2, 32, 63, bank, entry))
+                     write_descriptor(bank, entry, random_descriptor(0, 1, 8, 31), random32() % 2);
         endcase
         step(random_range(5, 40));
       end
@@ -1405,6 +1620,7 @@ module needlefish_na_tb;
       traffic_all(0);
       rsp_mode = 0;
       wait_quiet();
+      side_limited = 0;
       rsp_mode = 2;
       read_status(0, 0);
       read_status(2, 0);
@@ -1427,8 +1643,12 @@ module needlefish_na_tb;
         read_status(0, 0);
         send_bubbles(0, delay);
         send_spike(0, axon_of(0, 42), 0);
-        step(20);
+        read_status(2, 0);
+        send_spike(0, axon_of(1, 42), 1);
+        send_spike(0, axon_of(0, 42), 1);
+        step(40);
       end
+      $display("port 0 held up to %0d words while a response waited", most_held_words);
       rsp_mode = 1;
       random_status = 1;
       status_chance = 5;
@@ -1689,6 +1909,39 @@ module needlefish_na_tb;
       wait_drains();
     endtask
 
+    // Each bank walks a loop of eight one-word descriptors, one a unit, on
+    // word 90. Drains of word 91 on every unit hold the queues in bursts, so
+    // entries wait, combine, close and issue while more operations arrive.
+    static task held_queues(int round);
+      int start;
+      bit parity;
+      $display("[edge %0d] drains: queues held in bursts, round %0d", now, round);
+      parity = round % 2;
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int k = 0; k < 8; k++)
+          write_descriptor(bank, 200 + k, descriptor(k, 180, 1, bank + 1, 200 + (k + 1) % 8, 0));
+      wait_quiet();
+
+      // Round 0 starts the four lanes on one unit together, later rounds apart.
+      // The last round holds long enough to fill the queues and the lanes.
+      for (int bank = 0; bank < BANKS; bank++)
+        send_spike(1 + bank, axon_of(bank, 200 + ((round == 0) ? 0 : 2 * bank)), parity);
+      start = now;
+      step(4);
+      while (drn_pending[parity] !== 1'b0) begin
+        for (int n = (round == 3) ? random_range(20, 40) : random_range(4, 16); n > 0; n--)
+          drain_plan.push_back(make_slot(8'hFF, 91, parity));
+        for (int n = (round == 3) ? random_range(1, 4) : random_range(1, 8); n > 0; n--)
+          drain_plan.push_back(make_slot(8'h00, 91, parity));
+        while (drain_plan.size() > 0) tick();
+        timeout(start, 8000, "the held walks to finish");
+      end
+      wait_quiet();
+      for (int unit = 0; unit < CORES; unit++)
+        expect_word(unit, 90, parity, 640 * bench_scale[unit], 640 * bench_scale[unit],
+                    $sformatf("four held walks, round %0d", round));
+    endtask
+
     static task test_drains();
       int accepted;
       int count_before;
@@ -1816,6 +2069,8 @@ module needlefish_na_tb;
       $display("rule 4 broken: %0d counters drained with operations in flight",
                model.uncertain_drains - uncertain_before);
 
+      for (int round = 0; round < 4; round++) held_queues(round);
+
       $display("[edge %0d] drains: drn_half switching between requests", now);
       send_spike(1, axon_of(1, 79), 0);
       send_spike(1, axon_of(1, 79), 0);
@@ -1842,6 +2097,7 @@ module needlefish_na_tb;
       int edge_end;
       real single;
       real four;
+      real short_chains;
 
       $display("[edge %0d] oneword: a 64-descriptor chain of one-word runs in each bank", now);
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -1879,6 +2135,31 @@ module needlefish_na_tb;
       step(1500);
       measure_operations(ops_end, edge_end);
       four = real'(ops_end - ops_start) / real'(edge_end - edge_start);
+      traffic_all(0);
+      wait_quiet();
+
+      // one spike after another in each bank, bank j on cores 2j and 2j+1
+      $display("[edge %0d] oneword: two-descriptor chains, four banks on different cores", now);
+      traffic_axons.delete();
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int entry = 0; entry < 8; entry++) begin
+          write_descriptor(bank, 100 + entry, descriptor(2 * bank, 2 * random_range(0, 255), 1,
+                                                         random_weight(4), 120 + entry, 0));
+          write_descriptor(bank, 120 + entry, descriptor(2 * bank + 1, 2 * random_range(0, 255), 1,
+                                                         random_weight(4), 0, 1));
+          traffic_axons.push_back(axon_of(bank, 100 + entry));
+        end
+      wait_quiet();
+      traffic_all(1);
+      step(200);
+      measure_operations(ops_start, edge_start);
+      step(1000);
+      measure_operations(ops_end, edge_end);
+      short_chains = real'(ops_end - ops_start) / real'(edge_end - edge_start);
+      $display("FIGURE oneword_short_words_per_cycle %0.4f", short_chains);
+      if (short_chains < 3.6)
+        fail($sformatf("two-descriptor chains in four banks on different cores land %0.3f words a cycle",
+                       short_chains));
       $display("FIGURE oneword_words_per_cycle_bank %0.4f", single);
       $display("FIGURE oneword_words_per_cycle %0.4f", four);
       $display("one-word chains: %0.3f words a cycle from one expander, %0.3f each with four", single, four / 4.0);
@@ -1925,6 +2206,8 @@ module needlefish_na_tb;
     outstanding_responses = 0;
     stall_length = 0;
     longest_stall = 0;
+    held_words = 0;
+    most_held_words = 0;
     first_fall = -1;
     reset_fall = -1;
     rise_sample = -1;
@@ -1936,6 +2219,7 @@ module needlefish_na_tb;
     traffic_gap = 0;
     traffic_spare = 0;
     traffic_by_port = 0;
+    side_limited = 0;
     traffic_parity = 0;
     random_drains = 0;
     drain_chance = 0;
@@ -1951,6 +2235,10 @@ module needlefish_na_tb;
       port_last_accept[i] = -100;
       port_accepts[i] = 0;
       traffic_on[i] = 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      pending_settled[p] = 0;
+      parity_accept[p] = 0;
     end
     for (int k = 0; k < RING; k++) begin
       spike_parity_at[k] = 2'b00;
@@ -1975,8 +2263,8 @@ module needlefish_na_tb;
       "reset": max_edges = 12000;
       "config": max_edges = 24000;
       "saturation": max_edges = 8000;
-      "drains": max_edges = 10000;
-      "oneword": max_edges = 14000;
+      "drains": max_edges = 20000;
+      "oneword": max_edges = 16000;
       default: max_edges = 1000;
     endcase
     $display("run %s seed %0d, clock period %0.3f ns", test_name, seed, period_ns);

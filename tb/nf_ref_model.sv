@@ -70,12 +70,13 @@ package nf_ref_model_pkg;
     return min2(COUNTER_MAX, max2(COUNTER_MIN, value));
   endfunction
 
-  // Negative increments summed first, then the positive ones saturated one by one.
-  function automatic int negative_first(int start, int positive, int negative);
+  // Mixed signs on one counter land between these two orders. The upper
+  // bound takes every negative increment first, the lower every positive one.
+  function automatic int upper_bound(int start, int positive, int negative);
     return min2(COUNTER_MAX, saturate(start + negative) + positive);
   endfunction
 
-  function automatic int positive_first(int start, int positive, int negative);
+  function automatic int lower_bound(int start, int positive, int negative);
     return max2(COUNTER_MIN, saturate(start + positive) + negative);
   endfunction
 
@@ -249,22 +250,15 @@ package nf_ref_model_pkg;
       end
     endfunction
 
+    // both bounds rise with the start value, so the interval carries over
     function void close_segment(int x);
       int pos;
       int neg;
-      int low_a;
-      int low_b;
-      int high_a;
-      int high_b;
       pos = counter[x].segment_pos;
       neg = counter[x].segment_neg;
       if (pos == 0 && neg == 0) return;
-      low_a = negative_first(counter[x].low, pos, neg);
-      low_b = positive_first(counter[x].low, pos, neg);
-      high_a = negative_first(counter[x].high, pos, neg);
-      high_b = positive_first(counter[x].high, pos, neg);
-      counter[x].low = min2(low_a, low_b);
-      counter[x].high = max2(high_a, high_b);
+      counter[x].low = lower_bound(counter[x].low, pos, neg);
+      counter[x].high = upper_bound(counter[x].high, pos, neg);
       counter[x].segment_pos = 0;
       counter[x].segment_neg = 0;
     endfunction
