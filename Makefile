@@ -20,9 +20,9 @@ all: final
 lock:
 	signoff lock
 
-# Testbench, design description and mutants by the sign-off command
+# Testbench, design description, coverage and mutants by the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Testbench runs in the simulator
 bench:

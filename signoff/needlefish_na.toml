@@ -49,6 +49,12 @@ what = "unread_input"
 names = ["evt_data[27]", "evt_data[28]", "evt_data[29]", "evt_data[43]", "evt_data[44]", "evt_data[45]", "evt_data[59]", "evt_data[60]", "evt_data[61]", "evt_data[75]", "evt_data[76]", "evt_data[77]", "evt_data[91]", "evt_data[92]", "evt_data[93]", "evt_data[107]", "evt_data[108]", "evt_data[109]", "evt_data[123]", "evt_data[124]", "evt_data[125]", "evt_data[139]", "evt_data[140]", "evt_data[141]", "evt_data[155]", "evt_data[156]", "evt_data[157]", "evt_data[171]", "evt_data[172]", "evt_data[173]", "evt_data[187]", "evt_data[188]", "evt_data[189]", "evt_data[203]", "evt_data[204]", "evt_data[205]", "evt_data[219]", "evt_data[220]", "evt_data[221]", "evt_data[235]", "evt_data[236]", "evt_data[237]", "evt_data[251]", "evt_data[252]", "evt_data[253]"]
 reason = "bits 13:11 of a spike word are ignored, and on ports 1 to 15 a configuration word is dropped without reading them"
 
+# unreachable queue branch
+[[coverage.exclude]]
+module = "nf_combine_queue"
+text = ["else if (move)"]
+reason = "a staged group that moves without a pop needs enable low, and enable (clear_done) is low only in the counter clear, which follows the reset that empties the stage"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
