@@ -295,3 +295,38 @@ straps east-west over the core, 2.2 um wide at a pitch of 75.6 um, and the
 supply pins are on TopMetal2. Metal5 straps, 2.0 um wide at a 30 um pitch,
 cross each SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes and join
 TopMetal1. Static drop is at most 3% per rail.
+
+Clock tree
+~~~~~~~~~~
+
+The root is a buffer at the clock pin on the south edge of the centre column.
+The trunk runs north through the centre column to the middle of the core,
+splits between bands 0 and 1 and between bands 2 and 3, and ends in one branch
+buffer in the middle of each band, so that every band is the same trunk length
+from the root. The tree builder fills in the bands with leaves of at most 8
+sinks (the cells' fanout limit) and a skew bound of 0.25 ns, which keeps the
+gated branches with the free ones.
+
+The SRAM clock pins are taken off the clock before the tree is built. Each
+SRAM then gets one buffer hung on the tree net that lands nearest the register
+mean less 0.5 ns. The early clock gives the SRAM read path, whose clock to
+output is 6.62 ns (two port) and 6.48 ns (single port) at the slow corner,
+about 0.5 ns more, and covers part of the SRAM input hold time. One delay cell
+(sg13g2_dlygate4sd3_1) on each of the 256 register-driven SRAM address and
+data pins covers the rest. The first 30 um in front of the SRAM pins is kept
+free of these delay cells for the second stepping.
+
+The synchronized reset drives about 1,060 reset pins through a balanced
+buffer tree built after placement, because in scan mode ``rst_n`` reaches
+them directly and is bounded to 8.0 ns.
+
+Second stepping
+---------------
+
+The second stepping is an ECO script on the routed base database, with no RTL
+change. It raises hold uncertainty to 0.06 ns and lowers the transition limit
+to 0.8 ns. The base repairs hold with a margin of 0.1 ns at both corners and
+closes transitions at 1.2 ns. Its clock tree has at most 0.191 ns of slew on
+any pin at the slow corner, under both limits. The number of nets and hold
+endpoints that lie between the two revisions' limits has not been measured
+yet.
