@@ -95,7 +95,9 @@ def read_def(path):
 
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if blockages:
-        for box in re.finditer(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages.group(1)):
+        # Soft and partial blockages only steer global placement, so only hard ones are keep-outs
+        for box in re.finditer(r"- PLACEMENT (?!\+ SOFT|\+ PARTIAL)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                               blockages.group(1)):
             layout["blockages"].append([float(value) for value in box.groups()])
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
