@@ -1,0 +1,23 @@
+name,figure,value
+needlefish_na,bench_cycles,9597
+needlefish_na,bench_drain_data_edge,3
+needlefish_na,bench_first_word_edge,7
+needlefish_na,bench_landing_words_per_cycle,4
+needlefish_na,bench_landing_words_per_cycle_random,3.5212
+needlefish_na,bench_oneword_short_words_per_cycle,4
+needlefish_na,bench_oneword_words_per_cycle,4
+needlefish_na,bench_oneword_words_per_cycle_bank,1
+needlefish_na,bench_window_cycles,4683
+needlefish_na,cell_area_um2,1.69143e+06
+needlefish_na,core_area_um2,5.39526e+06
+needlefish_na,die_area_um2,5.63869e+06
+needlefish_na,excepted_endpoints,2126
+needlefish_na,exceptions,8
+needlefish_na,hold_slack_ns,0.049788
+needlefish_na,max_delays_ns,8
+needlefish_na,period_ns,8
+needlefish_na,power_mw,38.2475
+needlefish_na,setup_slack_ns,0.112779
+needlefish_na,synth_cells,93648
+needlefish_na,timed_endpoints,54137
+needlefish_na,wire_length_um,6.96795e+06
