@@ -63,6 +63,12 @@ Bits     Spike word (bit 15 = 0)
 The routing bank of a spike is ``axon[1:0]`` and its head descriptor is entry
 ``axon[10:2]`` of that bank.
 
+Each bank takes at most one spike a cycle. Where several ports hold a spike
+for one bank, the bank grants them round robin, starting from the port after
+the one it granted last, so a waiting spike is granted within 16 grants of its
+bank. The order in which spikes of different ports reach a bank is not
+otherwise defined, and spikes of one port leave in the order accepted.
+
 Configuration words (bit 15 = 1) are valid only on port 0. On ports 1 to 15 a
 configuration word is accepted, dropped, and sets error bit 9.
 
