@@ -96,5 +96,9 @@ check-routed-self: check-routed
 ci: lock function unit xcheck placed-report check-floorplan check-floorplan-self early \
 	final layout-report check-routed check-routed-self scan-shift equiv check-clocks check-hold-cells
 
+# Whole sign-off: the layout to GDS, the project's own checks, then the command
+signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells xcheck scan-shift equiv
+	signoff run $(SIGNOFF_CONFIG)
+
 clean:
 	rm -rf $(BUILD_DIR)
