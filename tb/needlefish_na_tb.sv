@@ -1942,10 +1942,107 @@ module needlefish_na_tb;
                     $sformatf("four held walks, round %0d", round));
     endtask
 
+    // wait_drains can return before the data of a lone last request
+    static task wait_results(int count);
+      int start;
+      start = now;
+      while (drain_results.size() < count) begin
+        tick();
+        timeout(start, 2000, "drain data");
+      end
+    endtask
+
+    // drain pair around one write on word 20
+    static task drain_pair(int gap, int delay, output bit between);
+      int accepted;
+      int count_before;
+      int first;
+      int second;
+      int left;
+      drain_event_t result [3];
+
+      // known start
+      wait_idle_short();
+      expect_word(1, 20, 0, 0, 0, "word 20 before a drain pair");
+      send_spike(1, axon_of(1, 79), 0);
+      send_spike(1, axon_of(1, 79), 0);
+      wait_idle_short();
+
+      // pair around the write
+      count_before = drain_results.size();
+      spike_at(5, spike_word(axon_of(1, 79), 0), accepted);
+      while (now < accepted + delay - 2) tick();
+      drain_plan.push_back(make_slot(1 << 1, 20, 0));
+      for (int k = 1; k < gap; k++) drain_plan.push_back(make_slot(8'h00, 20, 0));
+      drain_plan.push_back(make_slot(1 << 1, 20, 0));
+      wait_results(count_before + 2);
+      wait_idle_short();
+      drain_plan.push_back(make_slot(1 << 1, 20, 0));
+      wait_results(count_before + 3);
+
+      for (int k = 0; k < 3; k++) result[k] = drain_results[count_before + k];
+      if (result[0].stamp != accepted + delay || result[1].stamp != accepted + delay + gap)
+        fail($sformatf("drain pair taken at edges %0d and %0d, planned %0d and %0d",
+                       result[0].stamp, result[1].stamp, accepted + delay, accepted + delay + gap));
+      for (int k = 0; k < 3; k++)
+        if (result[k].data[15:0] !== result[k].data[31:16])
+          fail($sformatf("drain of edge %0d gave %08h, both counters of word 20 take the same increments",
+                         result[k].stamp, result[k].data));
+      first = int'(signed'(result[0].data[15:0]));
+      second = int'(signed'(result[1].data[15:0]));
+      left = int'(signed'(result[2].data[15:0]));
+      between = (first == 14 && second == 7);
+      if (!(first == 14 || first == 21) || (delay >= 9 && first != 21))
+        fail($sformatf("drain %0d edges after a spike gave %0d, expected 14 written before it%s",
+                       delay, first, (delay >= 9) ? " and the spike's 7" : " and maybe the spike's 7"));
+      if (!(second == 0 || second == 7) || first + second > 21)
+        fail($sformatf("drain %0d %s after a drain of %0d gave %0d, expected only what was written between",
+                       gap, (gap == 1) ? "edge" : "edges", first, second));
+      if (first + second + left != 21)
+        fail($sformatf("drains of edges %0d, %0d and %0d gave %0d, %0d and %0d, expected 21 in all",
+                       result[0].stamp, result[1].stamp, result[2].stamp, first, second, left));
+    endtask
+
+    // one drain amid two same-word operations
+    static task drain_amid(int ports [], logic [15:0] words [], int delays [], int address, int part,
+                           int total, int delay, output bit middle);
+      int accepted;
+      int count_before;
+      int first;
+      int left;
+      drain_event_t result [2];
+
+      wait_idle_short();
+      count_before = drain_results.size();
+      spikes_together(ports, words, delays);
+      accepted = port_last_accept[ports[0]] - delays[0];
+      while (now < accepted + delay - 2) tick();
+      drain_plan.push_back(make_slot(1 << 1, address, 0));
+      wait_results(count_before + 1);
+      wait_idle_short();
+      drain_plan.push_back(make_slot(1 << 1, address, 0));
+      wait_results(count_before + 2);
+
+      for (int k = 0; k < 2; k++) result[k] = drain_results[count_before + k];
+      if (result[0].stamp != accepted + delay)
+        fail($sformatf("drain amid operations taken at edge %0d, planned %0d", result[0].stamp, accepted + delay));
+      first = int'(signed'(result[0].data[15:0]));
+      left = int'(signed'(result[1].data[15:0]));
+      middle = (first == part);
+      if (result[0].data[15:0] !== result[0].data[31:16] || result[1].data[15:0] !== result[1].data[31:16])
+        fail($sformatf("word %0d gave %08h and %08h, both counters take the same increments",
+                       address, result[0].data, result[1].data));
+      if (!(first == 0 || first == part || first == total) || first + left != total)
+        fail($sformatf("drain of word %0d %0d edges after a spike gave %0d, then %0d at quiet, expected 0, %0d or %0d of %0d",
+                       address, delay, first, left, part, total, total));
+    endtask
+
     static task test_drains();
       int accepted;
       int count_before;
       int uncertain_before;
+      int hits;
+      bit middle;
       int ports_list [];
       logic [15:0] words [];
       int delays [];
@@ -1996,6 +2093,27 @@ module needlefish_na_tb;
         expect_word(1, 20, 1, 5, 5, $sformatf("two banks %0d cycles apart", gap - 1));
       end
 
+      $display("[edge %0d] drains: a drain amid same-word operations two cycles apart", now);
+      uncertain_before = model.uncertain_drains;
+      hits = 0;
+      for (int delay = 5; delay <= 11; delay++) begin
+        drain_amid('{1}, '{spike_word(axon_of(1, 72), 0)}, '{0}, 11, 3, 8, delay, middle);
+        hits += middle;
+      end
+      expect_word(1, 12, 0, 7, 7, "the word between, after seven chains");
+      $display("[edge %0d] drains: drain between two writes on word 11 of one chain in %0d of 7 trials", now, hits);
+      if (hits == 0) fail("no drain fell between two operations on word 11 two cycles apart");
+      hits = 0;
+      for (int delay = 5; delay <= 11; delay++) begin
+        drain_amid('{0, 5}, '{spike_word(axon_of(1, 79), 0), spike_word(axon_of(1, 79), 0)}, '{0, 2},
+                   20, 7, 14, delay, middle);
+        hits += middle;
+      end
+      $display("[edge %0d] drains: drain between two spikes two cycles apart on word 20 in %0d of 7 trials", now, hits);
+      if (hits == 0) fail("no drain fell between two spikes on word 20 two cycles apart");
+      if (model.uncertain_drains == uncertain_before)
+        fail("no drain amid same-word operations met operations in flight");
+
       $display("[edge %0d] drains: drain right after an increment", now);
       for (int delay = 9; delay <= 12; delay++) begin
         wait_idle_short();
@@ -2017,6 +2135,20 @@ module needlefish_na_tb;
       wait_quiet();
       drain_plan.push_back(make_slot(1 << 1, 20, 0));
       wait_quiet();
+
+      $display("[edge %0d] drains: two drains of one word 1 and 2 cycles apart", now);
+      uncertain_before = model.uncertain_drains;
+      for (int gap = 1; gap <= 2; gap++) begin
+        hits = 0;
+        for (int delay = 4; delay <= 10; delay++) begin
+          drain_pair(gap, delay, middle);
+          hits += middle;
+        end
+        $display("[edge %0d] drains: increment between drains %0d apart in %0d of 7 trials", now, gap, hits);
+        if (gap == 2 && hits == 0) fail("no increment fell between two drains two cycles apart");
+      end
+      if (model.uncertain_drains == uncertain_before)
+        fail("no drain of a pair met operations in flight");
 
       $display("[edge %0d] drains: a drain every cycle on unit 3 against four expanders", now);
       begin
