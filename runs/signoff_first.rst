@@ -99,3 +99,11 @@ the fast corner, with the command's own extraction at maximum and minimum RC.
 The flow's report on the same layout, at nominal RC, reads +0.262 ns and
 +0.059 ns. The run wrote its 22 main figures to ``runs/signoff.csv``, against
 which later whole runs are held to 2%.
+
+After two drain sequences were added to the testbench, a second whole run on
+snapshot 3 at commit ``9800881`` passed again, with the record check holding
+its figures to ``runs/signoff.csv``::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS needlefish_na: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
