@@ -294,3 +294,36 @@ With nothing contending, a spike accepted at edge 0 has its first counter word
 written at edge 9 at the latest. A drain request accepted at edge 0 returns its
 data after edge 3. Sustained landing is four counter words a cycle where the
 runs in progress in the four banks go to four different integration cores.
+Where the runs in progress of k banks all go to one integration core, and no
+two operations waiting in that core are for one word, the core lands one word
+a cycle and each of the k banks lands 1/k of a word a cycle, to within 0.01
+over 800 cycles.
+
+Back pressure
+-------------
+
+An accepted spike waits at the places below while the stage after it is busy.
+
+====================  ======  ======  =================================================
+Place                 Each    Spikes  Passes the spike on when
+====================  ======  ======  =================================================
+Port buffer           port    2       its bank grants the port
+Bank output register  bank    1       the bank's lookup holds no waiting spike or write
+Lookup, waiting       bank    1       the walk of the spike ahead has ended
+====================  ======  ======  =================================================
+
+A bank grants a spike at every edge where its output register is empty or
+passes its spike on, so a walk in progress does not hold up the next grant.
+While a bank walks a long chain and no configuration write waits, a port that
+alone sends to that bank therefore has four more spikes accepted at the edges
+where it offers them: one waits in the lookup, one in the bank's output
+register and two in the port buffer. A fifth is accepted only after the walk
+has ended.
+
+The operations of each bank wait in a lane of three in each landing unit, and
+then in that unit's queue. A unit takes the next operation of all its lanes
+together, and holds a bank back only while that bank's lane is full. The banks
+that send to one core are therefore served alike, also while drains hold the
+core back. Where two banks receive spikes at the same edges whose chains have
+the same runs in one core, each on words of its own, their operations land at
+rates within 1% of each other over 600 cycles or more.

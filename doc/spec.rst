@@ -19,7 +19,9 @@ Unit                   Count  Function
 ``nf_ingress``         16     Two-entry skid buffer at each event port. Port 0
                               also passes configuration words.
 ``nf_bank_switch``     1      One round-robin arbiter per bank over the 16
-                              ports, with a registered output per bank.
+                              ports, with a registered output per bank that
+                              takes a spike whenever it is empty or passes
+                              its spike on, whatever the lookup holds.
 ``nf_route_lookup``    4      Routing SRAM (512 x 64, single port) and the
                               chain walk, one descriptor a cycle.
 ``nf_expander``        4      Two descriptors in hand, one counter-word
@@ -107,9 +109,12 @@ captured in the previous cycle, which the queue takes one edge after capture:
    ready(t) = count(t-1) - pop(t) + ready(t-2) + ready(t-1) + 1 <= 3
 
 At one operation and one pop a cycle the sum is exactly 3, so ready stays
-high in steady flow. Lane valid does not enter the ready logic, which keeps
-the crossbar wire out of it. The queue depth does not have to cover the round
-trip.
+high in steady flow. After a stall the two earlier ready values are low, and a
+full lane raises ready at its first pop, so no lane is held back while it has
+room. Every pop takes the head of each lane that has one, and lanes with the
+same traffic move in step. Lane valid does not enter the ready logic, which
+keeps the crossbar wire out of it. The queue depth does not have to cover the
+round trip.
 
 The heads of the four lanes are taken together into a combine stage. Heads on
 one word form one group, with exact 18-bit sums for each half (a masked half
