@@ -50,7 +50,8 @@
       "+test=config +seed=1",
       "+test=saturation +seed=1",
       "+test=drains +seed=1",
-      "+test=oneword +seed=1"
+      "+test=oneword +seed=1",
+      "+test=contention +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

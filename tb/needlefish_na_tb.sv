@@ -2302,6 +2302,148 @@ module needlefish_na_tb;
       finish_run();
     endtask
 
+    // contention
+
+    // Bank j sends four-word runs on port 4 + j, in words of its own, so that
+    // no two lanes meet on a word and nothing combines.
+    static task share_one_unit(int unit);
+      int accepts_before [BANKS];
+      int words [BANKS];
+      int total;
+      real share;
+
+      wait_idle_short();
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int n = 0; n < 80; n++) send_spike(4 + bank, axon_of(bank, 64 + 4 * unit + n % 4), n % 2);
+      step(100);
+      foreach (accepts_before[bank]) accepts_before[bank] = port_accepts[4 + bank];
+      step(800);
+
+      // count four words a spike
+      total = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        words[bank] = 4 * (port_accepts[4 + bank] - accepts_before[bank]);
+        total += words[bank];
+      end
+      $display("[edge %0d] contention: unit %0d landed %0d, %0d, %0d and %0d words of banks 0 to 3 in 800 cycles",
+               now, unit, words[0], words[1], words[2], words[3]);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        share = real'(words[bank]) / 800.0;
+        if (share < 0.24 || share > 0.26)
+          fail($sformatf("bank %0d landed %0.3f words a cycle on unit %0d shared by four banks, expected 0.25",
+                         bank, share, unit));
+      end
+      if (real'(total) / 800.0 < 0.98)
+        fail($sformatf("unit %0d shared by four banks landed %0.3f words a cycle", unit, real'(total) / 800.0));
+
+      // drop the spikes not yet taken
+      for (int bank = 0; bank < BANKS; bank++) port_queue[4 + bank].delete();
+      wait_quiet();
+    endtask
+
+    // Two banks send the same one-word runs, each on a word of its own, from
+    // the same edge. Their operations combine in the queue, so the unit
+    // catches up after each burst of drains on word 200 and its lanes restart
+    // with a pop every cycle.
+    static task pair_on_held_unit(int unit, int first, int second);
+      int ports [2];
+      int accepts_before [2];
+      int taken [2];
+      int start;
+
+      wait_idle_short();
+      ports = '{4 + first, 4 + second};
+      for (int n = 0; n < 600; n++) begin
+        send_spike(ports[0], axon_of(first, 100 + unit), 0);
+        send_spike(ports[1], axon_of(second, 100 + unit), 0);
+      end
+      step(20);
+      foreach (ports[k]) accepts_before[k] = port_accepts[ports[k]];
+      start = now;
+
+      // hold the unit for 30 cycles in every 60
+      for (int burst = 0; burst < 10; burst++) begin
+        for (int n = 0; n < 30; n++) drain_plan.push_back(make_slot(1 << unit, 200, 0));
+        for (int n = 0; n < 30; n++) drain_plan.push_back(make_slot(8'h00, 200, 0));
+        while (drain_plan.size() > 0) tick();
+      end
+      foreach (ports[k]) taken[k] = port_accepts[ports[k]] - accepts_before[k];
+      $display("[edge %0d] contention: unit %0d held by drains landed %0d words of bank %0d and %0d of bank %0d",
+               now, unit, taken[0], first, taken[1], second);
+      if (taken[0] < 100 || taken[1] < 100)
+        fail($sformatf("unit %0d held by drains landed only %0d and %0d words of banks %0d and %0d",
+                       unit, taken[0], taken[1], first, second));
+      else if (100 * (taken[0] - taken[1]) >= max2(taken[0], taken[1]) ||
+               100 * (taken[1] - taken[0]) >= max2(taken[0], taken[1]))
+        fail($sformatf("unit %0d held by drains served banks %0d and %0d unevenly, %0d and %0d words",
+                       unit, first, second, taken[0], taken[1]));
+
+      for (int k = 0; k < 2; k++) port_queue[ports[k]].delete();
+      wait_quiet();
+    endtask
+
+    // Spike A walks a chain of eight full runs and B waits behind it in the
+    // lookup. After a gap the port offers C to F back to back.
+    static task queue_behind_walk(int bank, int gap);
+      int port;
+      int accepted;
+      int accepts_before;
+      int start;
+
+      port = 4 * ((bank + gap) % 4) + bank;
+      wait_idle_short();
+      spike_at(port, spike_word(axon_of(bank, 200), gap % 2), accepted);
+      spike_at(port, spike_word(axon_of(bank, 220), gap % 2), accepted);
+      step(gap);
+
+      // offer C, D, E and F
+      accepts_before = port_accepts[port];
+      start = now;
+      for (int n = 0; n < 4; n++) send_spike(port, axon_of(bank, 220), gap % 2);
+      while (port_accepts[port] < accepts_before + 3) begin
+        tick();
+        if (now - start > 4) begin
+          fail($sformatf("bank %0d walking a chain: port %0d took %0d of three spikes offered %0d cycles after B",
+                         bank, port, port_accepts[port] - accepts_before, gap));
+          break;
+        end
+      end
+      step(40);
+      if (port_accepts[port] > accepts_before + 3)
+        fail($sformatf("bank %0d walking a chain: port %0d took a fifth spike behind it", bank, port));
+      wait_quiet();
+    endtask
+
+    static task test_contention();
+      $display("[edge %0d] contention: runs for every unit in every bank, and a long chain", now);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int unit = 0; unit < CORES; unit++) begin
+          for (int k = 0; k < 4; k++)
+            write_descriptor(bank, 64 + 4 * unit + k,
+                             descriptor(unit, 128 * bank + 32 * k, 7, random_weight(3), 0, 1));
+          write_descriptor(bank, 100 + unit, descriptor(unit, 2 * (10 + 20 * bank), 1, random_weight(1), 0, 1));
+        end
+        for (int k = 0; k < 8; k++)
+          write_descriptor(bank, 200 + k, descriptor(2 * bank, 0, 63, random_weight(3), 201 + k, k == 7));
+        write_descriptor(bank, 220, descriptor(2 * bank + 1, 2 * bank, 1, random_weight(3), 0, 1));
+      end
+      wait_quiet();
+
+      $display("[edge %0d] contention: four banks on one unit", now);
+      for (int unit = 0; unit < CORES; unit++) share_one_unit(unit);
+
+      $display("[edge %0d] contention: two banks on one unit held by drains", now);
+      for (int unit = 0; unit < CORES; unit++) begin
+        pair_on_held_unit(unit, 0, 2);
+        pair_on_held_unit(unit, 1, 3);
+      end
+
+      $display("[edge %0d] contention: spikes behind a walk", now);
+      for (int gap = 0; gap <= 12; gap += 4)
+        for (int bank = 0; bank < BANKS; bank++) queue_behind_walk(bank, gap);
+      finish_run();
+    endtask
+
   endclass
 
   always @(negedge clk) begin
@@ -2397,6 +2539,7 @@ module needlefish_na_tb;
       "saturation": max_edges = 8000;
       "drains": max_edges = 20000;
       "oneword": max_edges = 16000;
+      "contention": max_edges = 40000;
       default: max_edges = 1000;
     endcase
     $display("run %s seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
@@ -2412,6 +2555,7 @@ module needlefish_na_tb;
       "saturation": run::test_saturation();
       "drains": run::test_drains();
       "oneword": run::test_oneword();
+      "contention": run::test_contention();
       default: begin
         run::fail($sformatf("unknown run %s", test_name));
         run::finish_verdict();

@@ -18,6 +18,7 @@ runs=(
   "+test=saturation +seed=1"
   "+test=drains +seed=1"
   "+test=oneword +seed=1"
+  "+test=contention +seed=1"
 )
 
 # build once
