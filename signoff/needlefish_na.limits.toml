@@ -64,3 +64,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_landing_words_per_cycle"
 min = 4.0
+
+# outline at 62% starting utilization and 1.6:1, derived from the frozen RTL's cell area after scan
+[[goal]]
+figure = "die_area_um2"
+max = 5640000
