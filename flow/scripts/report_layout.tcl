@@ -17,11 +17,35 @@ if {$stage eq "5_1_grt"} {
     estimate_parasitics -global_routing
     set wires "global route estimate"
 } elseif {[string match {[56]_*} $stage]} {
+    # Give the cuts the technology LEF's resistances, which the rules file leaves out
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef [file join $::env(OBJECTS_DIR) ${stage}_report.spef]
     write_spef $spef
-    read_spef $spef
-    set wires extracted
+
+    # Scale the nominal capacitance to the corner's RC, as sign-off does
+    # The rules hold one nominal model: maximum RC is 1.12 times its capacitance and minimum RC 0.88.
+    set rc_scale [dict get {slow 1.12 fast 0.88} $corner]
+    set corner_spef [file join $::env(OBJECTS_DIR) ${stage}_${corner}_report.spef]
+    set in [open $spef]
+    set out [open $corner_spef w]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT ([\d.]+) (\w+)} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $rc_scale}] $unit"
+            break
+        }
+        puts $out $line
+    }
+    if {![info exists unit]} {
+        utl::error FLW 930 "$spef has no *C_UNIT line"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    read_spef $corner_spef
+    set wires "extraction at $rc_scale times nominal capacitance"
 } else {
     estimate_parasitics -placement
     set wires "placement estimate"
