@@ -149,3 +149,31 @@ routed-picture: final
 
 $(PLACED_DEF):
 	$(MAKE) -f $(TOOLS_DIR)tools.mk placed-report
+
+# Second stepping ECO on the routed base, as the flow variant eco
+include $(PROJECT_DIR)/eco/config.mk
+ECO_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/eco
+eco_inputs = $(PROJECT_DIR)/eco/eco.tcl $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc \
+	$(PROJECT_DIR)/scripts/tree_nets.tcl $(PROJECT_DIR)/eco/config.mk
+
+.PHONY: eco eco-report
+eco: final
+	@set -o pipefail && mkdir -p $(ECO_RESULTS) && cd $(ECO_RESULTS) && \
+	hash=$$( (cat $(eco_inputs) $(LAYOUT_RESULTS)/6_final.sha256; echo "$(ECO_SETTINGS)") | sha256sum | cut -d" " -f1) && \
+	if [ -f 6_final.gds ] && [ "$$hash" = "$$(cat 6_final.sha256 2>/dev/null)" ]; then \
+		echo "eco: inputs unchanged since the last run"; \
+	else \
+		echo "eco: inputs changed, running the ECO on the routed base" && \
+		rm -f 6_* && \
+		$(LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+			ECO_BASE=$(LAYOUT_RESULTS) ECO_SDC_DIR=$(ECO_SDC_DIR) PROJECT_DIR=$(PROJECT_DIR) $(ECO_SETTINGS) && \
+		cp 6_1_fill.sdc 6_final.sdc && \
+		$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds && echo $$hash > 6_final.sha256; \
+	fi
+
+# Timing of the ECO layout in each mode at each corner alone
+eco-report: eco
+	for mode in func shift; do for corner in slow fast; do \
+		$(LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_layout.tcl REPORT_STAGE=6_final CORNERS=$$corner \
+			REPORT_SDC=$(ECO_SDC_DIR)/$$mode.sdc RUN_LOG_NAME_STEM=6_final_$${mode}_$$corner || exit 1; \
+	done; done
