@@ -9,6 +9,7 @@ CHECK_STAGE ?= 6_final
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/views.mk
 -include model/model.mk
 
 .PHONY: all ci lock function bench unit early check-floorplan check-floorplan-self \
