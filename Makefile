@@ -3,6 +3,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR ?= $(PROJECT_DIR)/build/needlefish_na
 SIGNOFF_CONFIG = signoff/needlefish_na.toml
+ECO_SIGNOFF_CONFIG = signoff/needlefish_na_eco.toml
 SHELL = /bin/bash
 
 CHECK_STAGE ?= 6_final
@@ -13,7 +14,8 @@ include tools/views.mk
 -include model/model.mk
 
 .PHONY: all ci lock function bench unit early check-floorplan check-floorplan-self \
-	check-clocks check-hold-cells check-routed check-routed-self signoff clean
+	check-clocks check-hold-cells check-routed check-routed-self eco-checks eco-routed eco-equiv \
+	exposure signoff clean
 
 all: final
 
@@ -95,11 +97,54 @@ check-routed-self: check-routed
 	fi
 
 ci: lock function unit xcheck placed-report check-floorplan check-floorplan-self early \
-	final layout-report check-routed check-routed-self scan-shift equiv check-clocks check-hold-cells
+	final layout-report check-routed check-routed-self scan-shift equiv check-clocks check-hold-cells \
+	eco eco-report eco-routed eco-equiv
 
-# Whole sign-off: the layout to GDS, the project's own checks, then the command
-signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells xcheck scan-shift equiv
+# Second stepping: the project's checks on the ECO layout, against its own constraints
+ECO_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(BUILD_DIR)/checks_eco
+ECO_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/eco
+ECO_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/eco
+ECO_ROUTED_DIR = $(BUILD_DIR)/checks_eco/routed
+
+eco-routed: eco eco-report
+	mkdir -p $(ECO_ROUTED_DIR)
+	for mode in func shift; do \
+		ROUTED_DEF=$(ECO_RESULTS)/6_final.def ROUTED_SDC=$(ECO_SDC_DIR)/$$mode.sdc \
+			openroad -no_init -exit -threads 4 -log $(ECO_ROUTED_DIR)/$$mode.log scripts/check_routed.tcl > /dev/null; \
+	done
+	python3 scripts/check_routed.py --pending signoff/pending --name needlefish_na_eco \
+		--structure $(ECO_ROUTED_DIR)/func.log $(ECO_ROUTED_DIR)/shift.log \
+		--drc $(ECO_REPORTS)/6_0_eco_drc.rpt --route-log $(ECO_LOGS)/6_0_eco.log \
+		--timing $(ECO_LOGS)/6_final_{func,shift}_{slow,fast}.log
+
+eco-equiv: eco
+	$(ECO_CHECKS) equiv
+
+# The SRAM placement, clocks, hold cells and scan chains of the ECO layout
+eco-checks: eco
+	$(ECO_CHECKS) check-clocks check-hold-cells scan-shift
+	$(FLOORPLAN_CHECK) --def $(BUILD_DIR)/checks_eco/layout/6_final/needlefish_na.def
+
+# Hold ends and transitions of a revision against the second stepping's limits, by class
+EXPOSURE_DIR = $(BUILD_DIR)/exposure/$(REVISION)
+EXPOSURE_SLEW ?= 0.8
+exposure:
+	set -o pipefail && mkdir -p $(EXPOSURE_DIR) && \
+	EXTRACT_DEF=$(VIEWS_RESULTS)/6_final.def EXTRACT_DIR=$(EXPOSURE_DIR)/spef \
+		openroad -no_init -exit -threads 4 -log $(EXPOSURE_DIR)/extract.log scripts/extract_corners.tcl > /dev/null && \
+	for mode in func shift; do for corner in slow fast; do \
+		EXPOSURE_DEF=$(VIEWS_RESULTS)/6_final.def EXPOSURE_SPEF=$(EXPOSURE_DIR)/spef/$$corner.spef \
+		EXPOSURE_SDC=$(ECO_SDC_DIR)/$$mode.sdc EXPOSURE_CORNER=$$corner EXPOSURE_SLEW=$(EXPOSURE_SLEW) \
+		EXPOSURE_OUT=$(EXPOSURE_DIR)/$${mode}_$$corner.tsv \
+			openroad -no_init -exit -threads 4 -log $(EXPOSURE_DIR)/$${mode}_$$corner.log scripts/eco_exposure.tcl \
+			| grep '^Exposure\|^[a-z]* [a-z]*: ' || exit 1; \
+	done; done
+
+# Whole sign-off of both revisions: each layout to GDS, the project's checks, then the command
+signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells xcheck scan-shift equiv \
+		eco eco-report eco-routed eco-equiv eco-checks
 	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(ECO_SIGNOFF_CONFIG)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -142,7 +142,7 @@ puts [format "ECO: %d cells added, %d resized, %d moved, %d removed, of %d" \
 
 # Route the touched nets again, keeping the wires of the others
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Put the base fill back where no new, resized or moved cell now stands, then fill the rest of the gaps
 set changed_rows [dict create]
