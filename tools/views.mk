@@ -8,7 +8,7 @@ SHELL = /bin/bash
 # Revision whose results and constraints are handed off: base or eco
 REVISION ?= base
 VIEWS_RESULTS_base = $(BUILD_DIR)/layout/results/ihp-sg13g2/needlefish_na/base
-VIEWS_RESULTS_eco = $(BUILD_DIR)/eco
+VIEWS_RESULTS_eco = $(ECO_RESULTS)
 VIEWS_SDC_base = $(PROJECT_DIR)/flow/sdc
 VIEWS_SDC_eco = $(PROJECT_DIR)/eco/sdc
 VIEWS_RESULTS = $(VIEWS_RESULTS_$(REVISION))
