@@ -13,6 +13,8 @@ SCAN_MASTER = {
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
 SCAN_CELLS = set(SCAN_MASTER.values()) | {"sg13g2_sdfbbp_1"}
+# Buffers, inverters and the hold repair's delay cells, which a routed chain passes through
+PASS_THROUGH = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd[123]_1)$")
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ROUTE_SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 COUNTER_SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -263,9 +265,9 @@ def main():
             master = components.get(inst, ("",))[0]
             if pin == "SCD" and master in SCAN_CELLS:
                 found.append(inst)
-            elif re.match(r"sg13g2_(buf|inv)_\d+$", master) and pin == "A" and inst not in seen:
+            elif PASS_THROUGH.match(master) and pin == "A" and inst not in seen:
                 seen.add(inst)
-                output = net_of.get((inst, "X" if "buf" in master else "Y"))
+                output = net_of.get((inst, "Y" if "_inv_" in master else "X"))
                 if output:
                     found.extend(next_flops(output, seen))
         return found
@@ -293,9 +295,9 @@ def main():
                 if inst == "PIN" and pin == f"scan_out[{chain}]":
                     reaches_out = True
                 master = components.get(inst, ("",))[0]
-                if re.match(r"sg13g2_(buf|inv)_\d+$", master) and pin == "A" and inst not in seen:
+                if PASS_THROUGH.match(master) and pin == "A" and inst not in seen:
                     seen.add(inst)
-                    stack.append(net_of.get((inst, "X" if "buf" in master else "Y"), ""))
+                    stack.append(net_of.get((inst, "Y" if "_inv_" in master else "X"), ""))
         if not reaches_out or len(flops) > 1:
             problems.append(f"chain {chain} does not end on scan_out[{chain}]")
         if last and re.search(r"u_reset_sync\.stage1", last):
