@@ -214,7 +214,7 @@ shift  shift_clk  clk   40.0 ns  scan_en = 1, scan_mode = 1
 Uncertainty is 0.24 ns for setup and 0.04 ns for hold, with 5% OCV on cells
 and nets. Transitions are limited to 1.2 ns. Every register group with an
 enable is clocked through a clock gate whose ``SCE`` pin is ``scan_en``.
-Sixteen scan chains of equal length run from ``scan_in[15:0]`` to
+Sixteen scan chains of 772 or 773 flops run from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, stitched by location. The SRAMs are not on chains, and no
 chain ends on the synchronizer's first stage.
 
@@ -328,10 +328,49 @@ them directly and is bounded to 8.0 ns.
 Second stepping
 ---------------
 
-The second stepping is an ECO script on the routed base database, with no RTL
-change. It raises hold uncertainty to 0.06 ns and lowers the transition limit
-to 0.8 ns. The base repairs hold with a margin of 0.1 ns at both corners and
-closes transitions at 1.2 ns. Its clock tree has at most 0.191 ns of slew on
-any pin at the slow corner, under both limits. The number of nets and hold
-endpoints that lie between the two revisions' limits has not been measured
-yet.
+The second stepping is a revision for a package with a noisier supply and
+clock. It raises the hold uncertainty to 0.06 ns and limits transitions on
+core nets to 0.8 ns, and keeps the outline, pins, SRAMs, clock tree and
+logic of the base. It is made by an ECO script (``eco/eco.tcl``) that make
+runs on the routed base database, with no RTL change, so the base's RTL,
+constraints and scripts still rebuild the base. Its constraints are
+``eco/sdc/func.sdc`` and ``eco/sdc/shift.sdc``, which repeat the base's
+clocks, port budgets and exceptions and change only the hold uncertainty and
+the transition limit.
+
+The ECO runs in this order:
+
+1. Read the routed base, mark every clock net, clock cell and SRAM as not to
+   be touched, and take out the fill.
+2. Time on extracted parasitics at the sign-off's RC corners (maximum RC at
+   the slow corner, minimum at the fast corner).
+3. Upsize drivers and add buffers on nets over the transition limit, keeping
+   10% of the limit for the new wires, and size only within a cell's
+   footprint.
+4. Add hold delay at the capture end for ends that miss the 0.06 ns
+   uncertainty, then mend setup by sizing and buffering alone.
+5. Legalize with every untouched base cell locked, so that only new and
+   resized cells can move.
+6. Route the touched nets incrementally, so that the other nets keep their
+   wires, put the base fill back and fill the remaining gaps.
+
+Budgets count the base's placed standard cells other than fill, which is how
+the README counts placed instances: 109,036 in the routed base. The 12 SRAMs
+are frozen and not counted. At most 3% (3,271) may be added or resized
+together, and at most 2% (2,180) moved. A cell counts as added when its
+instance name is not in the base, as resized when its master differs from the
+base's, and as moved when its location differs. A cell that is both resized
+and moved counts in both. Removed base cells are counted and reported as
+well, and the ECO removes none.
+
+Fill cells are not counted either way. Every base fill cell is taken out
+before the ECO and put back afterwards at its own name, master and place,
+except where a new, resized or moved cell now stands. The gaps that are left
+are filled with new fill cells named ``ECO_FILL_*``. The sign-off
+configuration of the second stepping counts added, resized and moved cells
+from the base's routed DEF with fill excluded, and its counts are the ones
+recorded.
+
+The hold buffers and delay cells of both revisions, the base's 256 SRAM delay
+cells included, must stay under 2% of the cell area. The ECO's runs and
+figures are in the run records.

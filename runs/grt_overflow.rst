@@ -19,7 +19,10 @@ step) puts all four edges in gcells that an SRAM edge cuts::
     Horizontal congestion  capacity:18 usage:17  (921.6, 2455.2) - (928.8, 2462.4)
     Vertical congestion    capacity:7  usage:8   (1166.4, 1987.2) - (1173.6, 1994.4)
 
-These are the south-east and south-west corners of routing SRAM 2, the
+The router counts the third edge as one track over although its summed
+usage (17) is under its capacity (18), and its total is 5 tracks over on the
+4 edges (``Max H / Max V / Total Congestion  2 / 1 / 5`` in the global-route
+log). These are the south-east and south-west corners of routing SRAM 2, the
 north-east corner of routing SRAM 3 and the south-west corner of counter SRAM
 5. Each of these gcells lies inside the hard keep-out round its SRAM, so no
 cell pin uses it: the demand is wires that turn round the SRAM corner, and the
