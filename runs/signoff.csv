@@ -21,3 +21,26 @@ needlefish_na,setup_slack_ns,0.112779
 needlefish_na,synth_cells,93648
 needlefish_na,timed_endpoints,54137
 needlefish_na,wire_length_um,6.96795e+06
+needlefish_na_eco,bench_cycles,9597
+needlefish_na_eco,bench_drain_data_edge,3
+needlefish_na_eco,bench_first_word_edge,7
+needlefish_na_eco,bench_landing_words_per_cycle,4
+needlefish_na_eco,bench_landing_words_per_cycle_random,3.5212
+needlefish_na_eco,bench_oneword_short_words_per_cycle,4
+needlefish_na_eco,bench_oneword_words_per_cycle,4
+needlefish_na_eco,bench_oneword_words_per_cycle_bank,1
+needlefish_na_eco,bench_window_cycles,4683
+needlefish_na_eco,cell_area_um2,1.69179e+06
+needlefish_na_eco,cells_changed,60
+needlefish_na_eco,core_area_um2,5.39526e+06
+needlefish_na_eco,die_area_um2,5.63869e+06
+needlefish_na_eco,excepted_endpoints,2126
+needlefish_na_eco,exceptions,8
+needlefish_na_eco,hold_slack_ns,0.029791
+needlefish_na_eco,max_delays_ns,8
+needlefish_na_eco,period_ns,8
+needlefish_na_eco,power_mw,38.247
+needlefish_na_eco,setup_slack_ns,0.112959
+needlefish_na_eco,synth_cells,93648
+needlefish_na_eco,timed_endpoints,54137
+needlefish_na_eco,wire_length_um,6.96781e+06
