@@ -14,7 +14,7 @@ include tools/views.mk
 -include model/model.mk
 
 .PHONY: all ci lock function bench unit early check-floorplan check-floorplan-self \
-	check-clocks check-hold-cells check-routed check-routed-self eco-checks eco-routed eco-equiv \
+	check-clocks check-hold-cells check-routed check-routed-self eco-checks eco-routed eco-equiv eco-limits eco-limits-self \
 	exposure signoff clean
 
 all: final
@@ -98,7 +98,7 @@ check-routed-self: check-routed
 
 ci: lock function unit xcheck placed-report check-floorplan check-floorplan-self early \
 	final layout-report check-routed check-routed-self scan-shift equiv check-clocks check-hold-cells \
-	eco eco-report eco-routed eco-equiv
+	eco-limits eco-limits-self eco eco-report eco-routed eco-equiv eco-checks
 
 # Second stepping: the project's checks on the ECO layout, against its own constraints
 ECO_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(BUILD_DIR)/checks_eco
@@ -119,6 +119,21 @@ eco-routed: eco eco-report
 
 eco-equiv: eco
 	$(ECO_CHECKS) equiv
+
+# The second stepping's hold uncertainty and transition limit, which the included limits file
+# holds at the base's values, so that only the ECO's constraints carry them
+eco-limits:
+	python3 scripts/check_eco_limits.py $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc
+
+# Show the limit check failing on constraints with the base's hold uncertainty
+eco-limits-self:
+	mkdir -p $(BUILD_DIR)/checks_eco
+	sed 's/-hold 0.06/-hold 0.04/' $(ECO_SDC_DIR)/func.sdc > $(BUILD_DIR)/checks_eco/bad_func.sdc
+	if python3 scripts/check_eco_limits.py $(BUILD_DIR)/checks_eco/bad_func.sdc; then \
+		echo "eco-limits-self: the check passed the base's uncertainty"; exit 1; \
+	else \
+		echo "eco-limits-self: the check failed the base's uncertainty, as it must"; \
+	fi
 
 # The SRAM placement, clocks, hold cells and scan chains of the ECO layout
 eco-checks: eco
@@ -142,7 +157,7 @@ exposure:
 
 # Whole sign-off of both revisions: each layout to GDS, the project's checks, then the command
 signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells xcheck scan-shift equiv \
-		eco eco-report eco-routed eco-equiv eco-checks
+		eco-limits eco eco-report eco-routed eco-equiv eco-checks
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF_CONFIG)
 
