@@ -180,10 +180,11 @@ returns every operation on its word that was not returned by an earlier
 drain and whose write came at or before the edge that accepts the drain
 request. Two drains of one word one cycle apart are served in order, and the
 second returns only what was written between them. For an operation still in
-flight when a drain is accepted, the order is free. Operations from several expanders that meet on
-one word in one cycle are summed, in no visible order. The queue combines an
-operation into a waiting entry of the same word, which can be seen only
-through saturation.
+flight when a drain is accepted, the order is free. Operations from several
+expanders that meet on one word in one cycle are summed, in no visible order.
+The queue combines an operation into a waiting entry of the same word. In the
+word's value this can be seen only through saturation, and at the ports it
+shows as fewer SRAM writes, so less back pressure on the expanders.
 
 A drain request every cycle on one unit holds back its landing for as long as
 it lasts, and operations for that unit then wait, with back pressure to the

@@ -15,15 +15,37 @@ Trial, 16 entries        placement   0.000     0         -0.28      n/a       n/
 Final, before sign-off   clock tree  +0.088    0         +0.094     n/a       n/a    1.687
 Final, before sign-off   global rt   +0.324    0         +0.077     3 tracks  n/a    1.693
 Final, before sign-off   routed      +0.328    0         +0.075     3 tracks  0      1.693
-Port buffers and names   routed      +0.262    0         +0.059     4 tracks  0      1.691
-Sign-off, whole run      signed off  +0.113    0         +0.050     4 tracks  0      1.691
+Port buffers and names   routed      +0.262    0         +0.059     5 tracks  0      1.691
+Sign-off, whole run      signed off  +0.113    0         +0.050     5 tracks  0      1.691
+Report at RC corners     routed      +0.034    0         +0.027     5 tracks  0      1.691
+Sign-off, renewed        signed off  +0.113    0         +0.050     5 tracks  0      1.691
+ECO 2, margin 5%         ECO         +0.113    0         +0.030     n/a       0      1.692
+ECO 3, margin 10%        ECO         +0.113    0         +0.030     n/a       0      1.692
 =======================  ==========  ========  ========  =========  ========  =====  ===========
 
-Flow rows are the flow's own report at nominal RC. The sign-off row is the
-sign-off command's run at its own corners (maximum RC for setup, minimum for
-hold). ``signoff.csv`` holds that run's main figures, written by
-``signoff run signoff/needlefish_na.toml --record``.
+Flow rows up to "Port buffers and names" are the flow's own report at
+nominal RC, and "Report at RC corners" is the same layout timed at the
+sign-off's RC corners. Sign-off rows are the sign-off command's runs at its own
+corners (maximum RC for setup, minimum for hold). The overflow column counts
+tracks over capacity at global route, 5 tracks on 4 gcell edges for the final
+base layout. The rows of 3 tracks were recorded before the count was read
+from the router's total and were not measured again. ECO rows are the second
+stepping's sign-off on the ECO layout, with hold at 0.06 ns uncertainty; the
+ECO reroutes only its own nets, so it has no global-route overflow of its own.
+"ECO 2" ran with ``--only frozen,slack,electrical,routing`` and "ECO 3" is the
+whole run.
+
+The renewed base run and the ECO's whole run were made at commit ``fb0fc74``.
+``signoff.csv`` holds both runs' main figures, one configuration name each
+(``needlefish_na`` and ``needlefish_na_eco``), written by ``signoff run ...
+--record``.
 
 Records: ``sizing.rst`` (queue depth), ``placement.rst`` (floorplan and
 placement), ``cts_route.rst`` (clock tree, reset tree and routing),
-``signoff_first.rst`` (the first sign-off runs and their fixes).
+``signoff_first.rst`` (the first sign-off runs and their fixes),
+``grt_overflow.rst`` (global-route overflow and three attempts),
+``correlation.rst`` (flow timing against sign-off timing),
+``eco_exposure.rst`` (the base against the second stepping's limits, and the
+ECO plan), ``eco.rst`` (the ECO runs), ``timing_base.rst`` and
+``timing_eco.rst`` (timing summaries of both revisions, generated from their
+whole runs).
