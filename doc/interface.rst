@@ -183,8 +183,9 @@ second returns only what was written between them. For an operation still in
 flight when a drain is accepted, the order is free. Operations from several
 expanders that meet on one word in one cycle are summed, in no visible order.
 The queue combines an operation into a waiting entry of the same word. In the
-word's value this can be seen only through saturation, and at the ports it
-shows as fewer SRAM writes, so less back pressure on the expanders.
+word's value this can be seen only through saturation. Otherwise it shows
+only in timing, since it saves SRAM writes and so lowers the back pressure
+that reaches the event ports.
 
 A drain request every cycle on one unit holds back its landing for as long as
 it lasts, and operations for that unit then wait, with back pressure to the
