@@ -79,5 +79,6 @@ What failed or stayed unchecked
   against sign-off timing"), so its repair aims have margin that sign-off does
   not need.
 - The shift mode's slow-corner setup reads +0.391 ns in OpenROAD's timing of
-  the ECO layout and +0.439 ns in the sign-off run. The difference was not
-  traced. Both are positive.
+  both the base and the ECO layout (``make exposure``) and +0.439 ns in both
+  sign-off runs. The ECO did not cause it, and the difference was not traced.
+  Both figures are positive.
