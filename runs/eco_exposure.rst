@@ -11,8 +11,8 @@ times the nominal capacitance for the slow corner and 0.88 for the fast one).
 Its slow-corner SPEF equalled the sign-off run's byte for byte apart from the
 date line, and its setup slack in the functional mode at the slow corner
 (+0.113 ns) equals the sign-off run's. Each mode and corner ran in a session of
-its own. ``make exposure REVISION=base`` at commit ``fb0fc74``, on the layout
-that the flow rebuilt on a new machine, gave the same figures.
+its own. ``make exposure REVISION=base``, on the layout that the flow rebuilt on a
+new machine for the whole run at commit ``fb0fc74``, gave the same figures.
 
 Hold
 ----
