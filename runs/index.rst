@@ -48,4 +48,4 @@ placement), ``cts_route.rst`` (clock tree, reset tree and routing),
 ``eco_exposure.rst`` (the base against the second stepping's limits, and the
 ECO plan), ``eco.rst`` (the ECO runs), ``timing_base.rst`` and
 ``timing_eco.rst`` (timing summaries of both revisions, generated from their
-whole runs).
+whole runs), ``release.rst`` (the release runs of both configurations).

@@ -1,0 +1,34 @@
+Release runs
+============
+
+Release 1.0 was judged by ``signoff run CONFIG --release`` on both
+configurations, each run with its own output folder and 6 jobs, on the
+layouts of the whole runs at commit ``fb0fc74`` (see "Runs"). A release run
+makes every check of a whole run, compares the main figures with
+``runs/signoff.csv`` and allows nothing open.
+
+=========================  ===========  ============  ==============================================
+Configuration              Commit       Verdict       Checks
+=========================  ===========  ============  ==============================================
+``needlefish_na``          ``4711a66``  PASS          30 passed; not applicable: frozen, rebuilt,
+                                                      levels, faults
+``needlefish_na_eco``      ``97e0873``  PASS          31 passed; not applicable: rebuilt, levels,
+                                                      faults
+=========================  ===========  ============  ==============================================
+
+The record check passed in both (24 and 25 figures within 2% of
+``runs/signoff.csv``). The closing lines of the two runs::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS needlefish_na: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS needlefish_na_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+A first base release run, started beside the ECO's release run and an
+exposure run, was ended by the machine's out-of-memory killer during its
+checks and gave no verdict. It was run again alone. The pending row
+``global_route_overflow`` is the project's own figure, which the sign-off
+command does not judge, so it did not hold the release back; it stays open
+in the README.
