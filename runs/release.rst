@@ -32,3 +32,9 @@ checks and gave no verdict. It was run again alone. The pending row
 ``global_route_overflow`` is the project's own figure, which the sign-off
 command does not judge, so it did not hold the release back; it stays open
 in the README.
+
+``make signoff`` on a fresh clone at commit ``556d635`` then built both
+revisions from the RTL to GDS, ran the project's checks on both, and ran both
+configurations: ``SIGNOFF PASS`` for ``needlefish_na`` (30 passed) and
+``needlefish_na_eco`` (31 passed), each with its record check within 2% of
+``runs/signoff.csv``, in 4,579 s with exit status 0.
