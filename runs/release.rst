@@ -38,3 +38,11 @@ revisions from the RTL to GDS, ran the project's checks on both, and ran both
 configurations: ``SIGNOFF PASS`` for ``needlefish_na`` (30 passed) and
 ``needlefish_na_eco`` (31 passed), each with its record check within 2% of
 ``runs/signoff.csv``, in 4,579 s with exit status 0.
+
+A second rehearsal of CI (``HOME= CI=true bash .ci/run``) on a fresh clone
+at commit ``ec94a67``, in an empty build folder, ended with exit status 0 in
+1,364 s. It built the base to its final layout and the ECO from it, and
+passed every check that ``make ci`` names, the ECO's routed-layout gate and
+equivalence check among them. Its hold-cell figure on the base's final layout
+was the same as the README gives: 701 cells (256 SRAM delay cells), 0.49% of
+1,691,429 um2 of cells.
