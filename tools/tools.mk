@@ -18,18 +18,44 @@ FLOW_SDC = $(PROJECT_DIR)/flow/sdc/flow.sdc
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/needlefish_na.v
 
+# Layout variant that the stage rules build: base (the released revision) or compact (the derivative).
+# Each variant has its own flow settings and constraints, and its own results folder.
+LAYOUT_VARIANT ?= base
+LAYOUT_CONFIGS_base = $(PROJECT_DIR)/flow/config.mk
+LAYOUT_CONFIGS_compact = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/compact/config.mk
+LAYOUT_SDC_DIR_base = $(PROJECT_DIR)/flow/sdc
+LAYOUT_SDC_DIR_compact = $(PROJECT_DIR)/flow/compact/sdc
+LAYOUT_CONFIGS = $(LAYOUT_CONFIGS_$(LAYOUT_VARIANT))
+ifeq ($(LAYOUT_CONFIGS),)
+$(error LAYOUT_VARIANT must be base or compact, not '$(LAYOUT_VARIANT)')
+endif
+LAYOUT_CONFIG = $(lastword $(LAYOUT_CONFIGS))
+LAYOUT_SDC_DIR = $(LAYOUT_SDC_DIR_$(LAYOUT_VARIANT))
+LAYOUT_SDC = $(LAYOUT_SDC_DIR)/flow.sdc
+LAYOUT_NAME_base = needlefish_na
+LAYOUT_NAME_compact = needlefish_na_compact
+
 LAYOUT_DIR = $(BUILD_DIR)/layout
-LAYOUT_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/base
-PLACED_DEF = $(BUILD_DIR)/needlefish_na_placed.def
-PLACED_PICTURE = $(BUILD_DIR)/needlefish_na_placed.png
+BASE_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/base
+LAYOUT_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/$(LAYOUT_VARIANT)
+LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/$(LAYOUT_VARIANT)
+LAYOUT_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/$(LAYOUT_VARIANT)
+PLACED_DEF = $(BUILD_DIR)/$(LAYOUT_NAME_$(LAYOUT_VARIANT))_placed.def
+PLACED_PICTURE = $(BUILD_DIR)/$(LAYOUT_NAME_$(LAYOUT_VARIANT))_placed.png
 
 # Bound the skew of laypnr's tree builder, which else delays registers for timing on its own
 # CTS_ARGS replaces the flow's CTS_CLUSTER_SIZE and CTS_BUF_LIST, so it repeats them.
 ROUTER_CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.25
 
 # The flow takes the netlist as given; -o on both keeps it from synthesizing again.
-LAYOUT = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
+# BASE_LAYOUT runs the flow with the base's settings, which the second stepping's ECO also uses.
+BASE_LAYOUT = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
+	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) \
+	CTS_ARGS="$(ROUTER_CTS_ARGS)" \
+	-o $(BASE_RESULTS)/1_2_yosys.v -o $(BASE_RESULTS)/1_2_yosys.sdc
+LAYOUT = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_CONFIG) FLOW_VARIANT=$(LAYOUT_VARIANT) WORK_HOME=$(LAYOUT_DIR) \
 	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) \
 	CTS_ARGS="$(ROUTER_CTS_ARGS)" \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -80,7 +106,7 @@ final_result = 6_final.gds
 final_drop = 6_*
 
 # Files that each stage reads, beside the results of the stage before it
-floorplan_inputs = $(SYNTH_NETLIST) $(FLOW_SDC) $(PROJECT_DIR)/flow/config.mk \
+floorplan_inputs = $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIGS) \
 	$(addprefix $(FLOW_SCRIPTS)/,outline.tcl scan_swap.tcl pins.tcl tracks.tcl fastroute.tcl bands.tcl macros.tcl pdn.tcl)
 place_inputs = $(addprefix $(FLOW_SCRIPTS)/,pins.tcl post_global_place.tcl scan_stitch.tcl port_buffers.tcl reset_tree.tcl)
 cts_inputs = $(addprefix $(FLOW_SCRIPTS)/,bands.tcl clock_trunk.tcl post_cts.tcl sram_clock.tcl sram_hold.tcl)
@@ -90,7 +116,7 @@ final_inputs =
 cts_settings = $(ROUTER_CTS_ARGS)
 
 # Hand the netlist to the flow before the floorplan
-floorplan_first = cp $(SYNTH_NETLIST) 1_2_yosys.v && cp $(FLOW_SDC) 1_2_yosys.sdc &&
+floorplan_first = cp $(SYNTH_NETLIST) 1_2_yosys.v && cp $(LAYOUT_SDC) 1_2_yosys.sdc &&
 
 floorplan: $(SYNTH_NETLIST)
 place: floorplan
@@ -120,7 +146,7 @@ layout-clean:
 placed-report: place
 	for mode in func shift; do \
 		$(LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_placed.tcl PLACED_DEF=$(PLACED_DEF) \
-			PLACED_SDC=$(PROJECT_DIR)/flow/sdc/$$mode.sdc RUN_LOG_NAME_STEM=3_placed_$$mode || exit 1; \
+			PLACED_SDC=$(LAYOUT_SDC_DIR)/$$mode.sdc RUN_LOG_NAME_STEM=3_placed_$$mode || exit 1; \
 	done
 
 # Timing, clock tree and hold cells of one stage, in each mode at each corner alone
@@ -128,14 +154,14 @@ REPORT_STAGE ?= 6_final
 layout-report:
 	for mode in func shift; do for corner in slow fast; do \
 		$(LAYOUT) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_layout.tcl REPORT_STAGE=$(REPORT_STAGE) CORNERS=$$corner \
-			REPORT_SDC=$(PROJECT_DIR)/flow/sdc/$$mode.sdc RUN_LOG_NAME_STEM=$(REPORT_STAGE)_$${mode}_$$corner || exit 1; \
+			REPORT_SDC=$(LAYOUT_SDC_DIR)/$$mode.sdc RUN_LOG_NAME_STEM=$(REPORT_STAGE)_$${mode}_$$corner || exit 1; \
 	done; done
 
 # Pictures of the placed and the final DEF
 PICTURE = QT_QPA_PLATFORM=offscreen \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
 	$(VIEWER) -no_init -exit -threads $(NUM_CORES)
-ROUTED_PICTURE = $(BUILD_DIR)/needlefish_na_routed.png
+ROUTED_PICTURE = $(BUILD_DIR)/$(LAYOUT_NAME_$(LAYOUT_VARIANT))_routed.png
 
 picture: $(PLACED_DEF)
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(PLACED_PICTURE) \
@@ -148,7 +174,7 @@ routed-picture: final
 	@echo "routed-picture: $(ROUTED_PICTURE)"
 
 $(PLACED_DEF):
-	$(MAKE) -f $(TOOLS_DIR)tools.mk placed-report
+	$(MAKE) -f $(TOOLS_DIR)tools.mk LAYOUT_VARIANT=$(LAYOUT_VARIANT) placed-report
 
 # Second stepping ECO on the routed base, as the flow variant eco
 include $(PROJECT_DIR)/eco/config.mk
@@ -159,21 +185,21 @@ eco_inputs = $(PROJECT_DIR)/eco/eco.tcl $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/s
 .PHONY: eco eco-report
 eco: final
 	@set -o pipefail && mkdir -p $(ECO_RESULTS) && cd $(ECO_RESULTS) && \
-	hash=$$( (cat $(eco_inputs) $(LAYOUT_RESULTS)/6_final.sha256; echo "$(ECO_SETTINGS)") | sha256sum | cut -d" " -f1) && \
+	hash=$$( (cat $(eco_inputs) $(BASE_RESULTS)/6_final.sha256; echo "$(ECO_SETTINGS)") | sha256sum | cut -d" " -f1) && \
 	if [ -f 6_final.gds ] && [ "$$hash" = "$$(cat 6_final.sha256 2>/dev/null)" ]; then \
 		echo "eco: inputs unchanged since the last run"; \
 	else \
 		echo "eco: inputs changed, running the ECO on the routed base" && \
 		rm -f 6_* && \
-		$(LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-			ECO_BASE=$(LAYOUT_RESULTS) ECO_SDC_DIR=$(ECO_SDC_DIR) PROJECT_DIR=$(PROJECT_DIR) $(ECO_SETTINGS) && \
+		$(BASE_LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+			ECO_BASE=$(BASE_RESULTS) ECO_SDC_DIR=$(ECO_SDC_DIR) PROJECT_DIR=$(PROJECT_DIR) $(ECO_SETTINGS) && \
 		cp 6_1_fill.sdc 6_final.sdc && \
-		$(LAYOUT) FLOW_VARIANT=eco do-6_report do-gds && echo $$hash > 6_final.sha256; \
+		$(BASE_LAYOUT) FLOW_VARIANT=eco do-6_report do-gds && echo $$hash > 6_final.sha256; \
 	fi
 
 # Timing of the ECO layout in each mode at each corner alone
 eco-report: eco
 	for mode in func shift; do for corner in slow fast; do \
-		$(LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_layout.tcl REPORT_STAGE=6_final CORNERS=$$corner \
+		$(BASE_LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_layout.tcl REPORT_STAGE=6_final CORNERS=$$corner \
 			REPORT_SDC=$(ECO_SDC_DIR)/$$mode.sdc RUN_LOG_NAME_STEM=6_final_$${mode}_$$corner || exit 1; \
 	done; done
