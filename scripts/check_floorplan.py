@@ -121,13 +121,16 @@ def overlap(a, b):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings; a later file overrides an earlier one")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--fastroute", required=True)
     args = parser.parse_args()
 
-    settings = read_config(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_config(path))
     sizes = read_lef_sizes(args.lef)
     print(f"reading {args.def_file}")
     layout = read_def(args.def_file)

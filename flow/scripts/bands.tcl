@@ -34,7 +34,10 @@ set counter_x1 [expr {$counter_x0 + $counter_width}]
 set bands 4
 set band_height [expr {($core_y1 - $core_y0) / $bands}]
 # Aim inside 150 to 290 um by one row, since the SRAMs are snapped to rows.
-set channel [expr {min(286.0, max(154.0, $band_height - 2 * $counter_height - 60.0))}]
+# BAND_BACK_GAP sets the gap between SRAM backs that the channel leaves: 60 um unless a flow variant
+# sets it.
+set back_target [expr {[info exists ::env(BAND_BACK_GAP)] ? $::env(BAND_BACK_GAP) : 60.0}]
+set channel [expr {min(286.0, max(154.0, $band_height - 2 * $counter_height - $back_target))}]
 set back_gap [expr {$band_height - 2 * $counter_height - $channel}]
 if {$back_gap < 40.0} {
     utl::error FLW 911 [format "Band %.1f um tall leaves %.1f um between SRAM backs" $band_height $back_gap]
@@ -46,8 +49,17 @@ proc row_y {y} {
     expr {$origin + 3.78 * round(($y - $origin) / 3.78)}
 }
 
+# Height of each routing SRAM: at the band's foot beside counter SRAM 2j unless BAND_ROUTE_PLACE is
+# channel, which centres it on the band's channel, so that the two SRAM columns block the same height
+# only where the routing SRAM is taller than the channel.
+set route_place [expr {[info exists ::env(BAND_ROUTE_PLACE)] ? $::env(BAND_ROUTE_PLACE) : "foot"}]
+if {$route_place ni {foot channel}} {
+    utl::error FLW 912 "BAND_ROUTE_PLACE is $route_place, not foot or channel"
+}
+
 # Place each band, band 0 at the south
 set band_y0 {}
+set route_y {}
 set lower_y {}
 set upper_y {}
 set channel_y0 {}
@@ -61,6 +73,11 @@ for {set j 0} {$j < $bands} {incr j} {
     lappend upper_y $upper
     lappend channel_y0 [expr {$lower + $counter_height}]
     lappend channel_y1 $upper
+    if {$route_place eq "foot"} {
+        lappend route_y $lower
+    } else {
+        lappend route_y [row_y [expr {($lower + $counter_height + $upper - $route_height) / 2}]]
+    }
 }
 puts [format "Bands: west strip %.2f, routing column %.2f, centre column %.2f, landing column %.2f um" \
     $west_width $route_width $centre_width $counter_width]

@@ -33,7 +33,7 @@ if {[dict size $routes] != $bands || [dict size $counters] != 2 * $bands} {
 for {set j 0} {$j < $bands} {incr j} {
     set lower [lindex $lower_y $j]
     set upper [lindex $upper_y $j]
-    place_macro -macro_name [dict get $routes $j] -location [list $route_x0 $lower] -orientation MX -exact
+    place_macro -macro_name [dict get $routes $j] -location [list $route_x0 [lindex $route_y $j]] -orientation MX -exact
     place_macro -macro_name [dict get $counters [expr {2 * $j}]] -location [list $counter_x0 $lower] -orientation MX -exact
     place_macro -macro_name [dict get $counters [expr {2 * $j + 1}]] -location [list $counter_x0 $upper] -orientation R0 -exact
     puts [format "Macros: band %d at %.2f, channel %.2f to %.2f" $j [lindex $band_y0 $j] \
@@ -45,10 +45,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Keep logic out of the halos round the routing SRAMs, and under band 0's
+# Keep logic out of the halos round the routing SRAMs, and under band 0's when it stands at the foot
 for {set j 0} {$j < $bands} {incr j} {
-    set lower [lindex $lower_y $j]
-    set y0 [expr {$j == 0 ? $core_y0 : $lower - $halo}]
+    set lower [lindex $route_y $j]
+    set y0 [expr {$j == 0 && $route_place eq "foot" ? $core_y0 : $lower - $halo}]
     keep_out [expr {$route_x0 - $halo}] $y0 [expr {$route_x1 + $halo}] [expr {$lower + $route_height + $halo}]
 }
 
@@ -98,7 +98,7 @@ for {set j 0} {$j < $bands} {incr j} {
 # Cells of their own took the tracks that the passing wires need. The blockages are soft, so that
 # repairs may still use them.
 for {set j 0} {$j < $bands} {incr j} {
-    set lower [lindex $lower_y $j]
+    set lower [lindex $route_y $j]
     set strip [keep_out $core_x0 [expr {max($core_y0, $lower - $halo)}] [expr {$route_x0 - $halo}] \
         [expr {$lower + $route_height + $halo}]]
     $strip setSoft

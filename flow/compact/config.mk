@@ -1,0 +1,29 @@
+# Needlefish-NA compact derivative: flow settings
+# The base's settings, with the outline, band gap, constraints and repair targets below changed.
+# The derivation of each figure is in the specification's section on the derivative.
+
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../config.mk
+COMPACT_DIR := $(FLOW_DIR)compact/
+
+# Constraints of the second stepping's package: 0.06 ns hold uncertainty, 0.8 ns transition
+export SDC_FILE = $(COMPACT_DIR)sdc/flow.sdc
+
+# Floorplan
+# The base's width, which the two SRAM columns, the west strip and the centre column's 240 um floor
+# set, and 687 rows of core instead of 778: 4.993 mm2 of die, under the 5.0 mm2 slot.
+export DIE_AREA = 0 0 1877.28 2659.66
+export CORE_AREA = 20.16 31.40 1857.12 2628.26
+export OUTLINE_UTILIZATION = 70.18
+export OUTLINE_ASPECT_RATIO = 1.4168
+export OUTLINE_MAX_DIE_MM2 = 5.0
+# Gap between the backs of neighbouring bands' counter SRAMs, at the floor of 40 um that holds the
+# drain status and response pins between bands 1 and 2, so that the channels keep the rest.
+export BAND_BACK_GAP = 40
+
+# Repair
+# Keep 10% of the 0.8 ns transition limit for routing, as the second stepping's ECO found it needs.
+export SLEW_MARGIN = 10
+
+# Routing SRAMs centred on their band's channel, not at the band's foot, so that the centre column
+# is not the only way north across the band at the routing SRAM's height
+export BAND_ROUTE_PLACE = foot
