@@ -74,7 +74,7 @@ shift  fast_1p32V_m40C  shift_clk  0.974           0.069      1.200
 Hold cells
 ----------
 
-Hold buffers and delay cells number 701 of 109009 logic cells and take 8362.6 of 1691430.9 um2, a share of 0.494% against the limit of 2.0% (pass). The hold-cell check read ``/work/main/build/needlefish_na/layout/results/ihp-sg13g2/needlefish_na/eco/6_final.def``, which is the layout of the run.
+Hold buffers and delay cells number 701 of 109009 logic cells and take 8362.6 of 1691430.9 um2, a share of 0.494% against the limit of 2.0% (pass). The hold-cell check read ``build/needlefish_na/layout/results/ihp-sg13g2/needlefish_na/eco/6_final.def``, which is the layout of the run.
 
 IR drop
 -------

@@ -132,6 +132,14 @@ def clocks(report, scenes_found):
     return rows, totals
 
 
+def shown_path(path):
+    """A path as the page shows it: relative to the repository where it lies inside it."""
+    try:
+        return path.relative_to(PROJECT)
+    except ValueError:
+        return path
+
+
 def hold_cells(path, report):
     if path is None:
         raise Missing("no output of the hold-cell check was given (--hold-cells)")
@@ -156,7 +164,7 @@ def hold_cells(path, report):
     cells, total, area, total_area = counts.groups()
     return {"cells": int(cells), "total": int(total), "area": float(area), "total_area": float(total_area),
             "share": float(verdict.group(2)), "limit": float(verdict.group(3)), "verdict": verdict.group(1),
-            "layout": layout.group(1)}
+            "layout": str(shown_path(checked))}
 
 
 def ir_drop(report):
