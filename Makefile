@@ -41,7 +41,7 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Floorplan targets on the placed design
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk \
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(addprefix --config ,$(LAYOUT_CONFIGS)) \
 	--netlist $(SYNTH_NETLIST) --fastroute flow/scripts/fastroute.tcl \
 	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
@@ -70,15 +70,15 @@ check-hold-cells: $(CHECK_DEF)
 
 # Routed layout: structure and constraints in each mode, router DRC and slack
 ROUTED_DIR = $(CHECKS_DIR)/routed
-ROUTED_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/base
-ROUTED_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/base
-ROUTED_GATE = python3 scripts/check_routed.py --pending signoff/pending \
+ROUTED_REPORTS = $(LAYOUT_REPORTS)
+ROUTED_LOGS = $(LAYOUT_LOGS)
+ROUTED_GATE = python3 scripts/check_routed.py --pending signoff/pending --name $(LAYOUT_NAME_$(LAYOUT_VARIANT)) \
 	--structure $(ROUTED_DIR)/func.log $(ROUTED_DIR)/shift.log
 
 check-routed: final layout-report
 	mkdir -p $(ROUTED_DIR)
 	for mode in func shift; do \
-		ROUTED_DEF=$(LAYOUT_RESULTS)/6_final.def ROUTED_SDC=flow/sdc/$$mode.sdc \
+		ROUTED_DEF=$(LAYOUT_RESULTS)/6_final.def ROUTED_SDC=$(LAYOUT_SDC_DIR)/$$mode.sdc \
 			openroad -no_init -exit -threads 4 -log $(ROUTED_DIR)/$$mode.log scripts/check_routed.tcl > /dev/null; \
 	done
 	$(ROUTED_GATE) --drc $(ROUTED_REPORTS)/5_route_drc.rpt --route-log $(ROUTED_LOGS)/5_2_route.log \
@@ -98,7 +98,37 @@ check-routed-self: check-routed
 
 ci: lock function unit xcheck placed-report check-floorplan check-floorplan-self early \
 	final layout-report check-routed check-routed-self scan-shift equiv check-clocks check-hold-cells \
-	eco-limits eco-limits-self eco eco-report eco-routed eco-equiv eco-checks
+	eco-limits eco-limits-self eco eco-report eco-routed eco-equiv eco-checks \
+	compact-early compact compact-routed compact-checks
+
+# Compact derivative: the same netlist in the smaller outline, with the project's checks on its layout
+COMPACT_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/compact
+COMPACT_SIGNOFF_CONFIG = signoff/needlefish_na_compact.toml
+COMPACT = $(MAKE) --no-print-directory LAYOUT_VARIANT=compact CHECK_RESULTS=$(COMPACT_RESULTS) \
+	CHECKS_DIR=$(BUILD_DIR)/checks_compact CLOCK_SDC_DIR=$(PROJECT_DIR)/flow/compact/sdc
+
+.PHONY: compact compact-early compact-routed compact-checks
+
+# Its layout through the final GDS, and its timing in each mode at each corner alone
+compact:
+	$(COMPACT) final layout-report
+
+# Its constraints and taps on the placed layout, and its floorplan targets
+compact-early:
+	$(COMPACT) placed-report check-floorplan
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(BUILD_DIR)/needlefish_na_compact_placed.def
+
+# Its routed-layout gate, against its own rows of the pending list
+compact-routed:
+	$(COMPACT) check-routed
+
+# Floorplan and scan targets, clocks, hold cells, scan shift and equivalence on its final layout
+compact-checks:
+	$(COMPACT) CHECK_STAGE=6_final check-clocks check-hold-cells scan-shift equiv
+	$(COMPACT) CHECK_STAGE=6_final compact-floorplan-final
+
+compact-floorplan-final: $(CHECK_DEF)
+	$(FLOORPLAN_CHECK) --def $(CHECK_DEF)
 
 # Second stepping: the project's checks on the ECO layout, against its own constraints
 ECO_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(BUILD_DIR)/checks_eco
@@ -158,8 +188,10 @@ exposure:
 # Whole sign-off of both revisions: each layout to GDS, the project's checks, then the command
 signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells xcheck scan-shift equiv \
 		eco-limits eco eco-report eco-routed eco-equiv eco-checks
+	$(MAKE) --no-print-directory compact compact-routed compact-checks
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF_CONFIG)
+	signoff run $(COMPACT_SIGNOFF_CONFIG)
 
 clean:
 	rm -rf $(BUILD_DIR)

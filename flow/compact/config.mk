@@ -16,13 +16,18 @@ export CORE_AREA = 20.16 31.40 1857.12 2628.26
 export OUTLINE_UTILIZATION = 70.18
 export OUTLINE_ASPECT_RATIO = 1.4168
 export OUTLINE_MAX_DIE_MM2 = 5.0
-# Gap between the backs of neighbouring bands' counter SRAMs, at the floor of 40 um that holds the
-# drain status and response pins between bands 1 and 2, so that the channels keep the rest.
-export BAND_BACK_GAP = 40
+# Gap between the backs of neighbouring bands' counter SRAMs: one row above the floor of 40 um that
+# holds the drain status and response pins between bands 1 and 2, since the snap of the SRAMs to the
+# rows took an aim of 40 um to 37.3 um. The channels keep the rest.
+export BAND_BACK_GAP = 44
 
 # Repair
 # Keep 10% of the 0.8 ns transition limit for routing, as the second stepping's ECO found it needs.
 export SLEW_MARGIN = 10
+# Aim setup 0.2 ns past zero at global route: on the first routed layout the flow's estimate read
+# -0.206 ns where the sign-off's maximum RC read -0.112 ns, but the global-route repair had stopped at
+# +0.097 ns on its own estimate, 0.2 to 0.3 ns more than the routed layout kept.
+export SETUP_SLACK_MARGIN = 0.2
 
 # Routing SRAMs centred on their band's channel, not at the band's foot, so that the centre column
 # is not the only way north across the band at the routing SRAM's height
