@@ -96,10 +96,23 @@ check-routed-self: check-routed
 		echo "check-routed-self: the gate failed the bad layout, as it must"; \
 	fi
 
-ci: lock function unit xcheck placed-report check-floorplan check-floorplan-self early \
+# CI runs the base and second stepping beside the compact derivative, each in order on its own, after
+# the lock and the synthesis that they share. Each layout runs at its pinned thread count.
+CI_BASE = function unit xcheck placed-report check-floorplan check-floorplan-self early \
 	final layout-report check-routed check-routed-self scan-shift equiv check-clocks check-hold-cells \
-	eco-limits eco-limits-self eco eco-report eco-routed eco-equiv eco-checks \
-	compact-early compact compact-routed compact-checks
+	eco-limits eco-limits-self eco eco-report eco-routed eco-equiv eco-checks
+CI_COMPACT = compact-early compact compact-routed compact-checks
+
+.PHONY: ci-base ci-compact
+ci: lock
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-base ci-compact
+
+ci-base:
+	$(MAKE) --no-print-directory -j1 $(CI_BASE)
+
+ci-compact:
+	$(MAKE) --no-print-directory -j1 $(CI_COMPACT)
 
 # Compact derivative: the same netlist in the smaller outline, with the project's checks on its layout
 COMPACT_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/compact
