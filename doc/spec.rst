@@ -374,3 +374,62 @@ recorded.
 The hold buffers and delay cells of both revisions, the base's 256 SRAM delay
 cells included, must stay under 2% of the cell area. The ECO's runs and
 figures are in the run records.
+
+Compact derivative
+------------------
+
+The compact derivative puts the same netlist (the release 1.0 RTL,
+``QUEUE_ENTRIES`` = 10, the same twelve SRAMs, ports, pin sides, clock, modes
+and port budgets) into an outline of at most 5,000,000 um2 with a height
+between 1.0 and 1.6 times its width, for a smaller slot in the next chip. It
+is closed directly in the second stepping's package: 0.06 ns hold uncertainty
+and a 0.8 ns transition limit in both modes, with no ECO step. Its settings
+are ``flow/compact/config.mk``, its constraints ``flow/compact/sdc``, and its
+sign-off configuration ``signoff/needlefish_na_compact.toml``.
+
+==============================  ===================================
+Item                            Value
+==============================  ===================================
+Cells after scan swap           1,542,302 um2 (12,365 flops)
+SRAMs                           1,805,611 um2
+Core                            1836.96 x 2596.86 um (687 rows)
+Die                             1877.28 x 2659.66 um (4.993 mm2)
+Aspect ratio                    1.417
+Starting utilization            70.18%
+==============================  ===================================
+
+The width cannot shrink. A routing SRAM (784.48 um) and a counter SRAM
+(685.49 um) stand side by side in every band, and the centre column keeps its
+240 um floor for the crossbar and clock trunk, and the west strip its 110 um
+floor for the ingress buffers and the 16-to-4 bank traffic, so the core is at
+least 1,830 um wide; the base's 1836.96 um is kept. The height then follows
+from the slot: 5,000,000 / 1877.28 = 2663.4 um of die at most, with the base's
+31.40 um margins top and bottom, which leaves 2600.6 um, 687 whole rows of
+3.78 um. The aspect ratio of 1.417 lies inside 1.0 to 1.6. The SRAMs keep
+their 1.806 mm2, so all 0.646 mm2 that the outline gives up is taken from
+the standard-cell area, and the starting utilization rises from 62% to
+70.18%.
+
+Each band is 648.27 um, of which the two counter SRAMs take 439.54 um. The
+gap between SRAM backs carries only wires and, between bands 1 and 2, the 38
+drain status and response pins, so it is held at its 40 um floor and the
+channel keeps the rest. The aim is 44 um, one row above the floor, because
+the snap of the SRAMs to the rows took a 40 um aim to 37.3 um; each channel
+is then 165.79 um. Each landing unit's read-modify-write loop stays beside its
+counter SRAM in the channel and the centre column, each lookup stays in its
+region along its routing SRAM's pin edge, and the long west-to-east wires run
+on Metal5 across the SRAM strips, as in the base. Pins keep their sides and
+bands, scaled with the bands. The power grid, clock trunk, reset tree and
+scan stitching are the base's scripts on the new outline, and the scan chains
+are stitched again by location.
+
+The derivative's repair keeps 10% of the 0.8 ns transition limit for
+routing, and aims setup 0.2 ns past zero at global route, because on the
+first routed layout the flow's own estimate after global route was 0.2 to
+0.3 ns kinder than the routed layout.
+
+The runs and their figures are in the run records. Global-route overflow is
+not yet zero: at 70% utilization the centre column beside the SRAM strips,
+the only way north and south there, and the mouth of the top band's channel
+overflow. Routing the SRAMs at the channels' height instead of the bands' foot
+moved the overflow to other SRAM corners without reducing it.

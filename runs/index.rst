@@ -23,6 +23,26 @@ ECO 2, margin 5%         ECO         +0.113    0         +0.030     n/a       0 
 ECO 3, margin 10%        ECO         +0.113    0         +0.030     n/a       0      1.692
 =======================  ==========  ========  ========  =========  ========  =====  ===========
 
+The compact derivative's runs (``compact.rst``), on the same netlist in a die
+of 1877.28 x 2659.66 um (4.993 mm2) at 70.18% starting utilization, with the
+second stepping's 0.06 ns hold uncertainty and 0.8 ns transition limit:
+
+=========================  ==========  ========  ========  =========  ===========  =====  ==========  =========  =====
+Run                        Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow     DRC    Area (mm2)  Die (mm2)  Util.
+=========================  ==========  ========  ========  =========  ===========  =====  ==========  =========  =====
+1. 40 um gap               placement   -2.096    -34.5     -0.303     n/a          n/a    1.542       4.993      70.18%
+1. 40 um gap               global rt   +0.097    0         n/a        21 tracks    n/a    1.718       4.993      70.18%
+2. SRAMs on the channels   global rt   -0.381    -6.7      n/a        21 tracks    n/a    n/a         4.993      70.18%
+1. 40 um gap               routed      -0.206    -1.18     +0.061     21 tracks    0      1.717       4.993      70.18%
+1. 40 um gap               sign-off    -0.112    -0.306    pass       21 tracks    n/a    1.717       4.993      70.18%
+3. 44 um gap, aim +0.2     global rt   +0.357    0         n/a        322 tracks   n/a    n/a         4.993      70.18%
+3. 44 um gap, aim +0.2     routed      +0.017    0         +0.049     322 tracks   0      1.726       4.993      70.18%
+=========================  ==========  ========  ========  =========  ===========  =====  ==========  =========  =====
+
+The derivative's flow rows are the flow's estimate at nominal RC, and its
+sign-off rows the sign-off command at its RC corners. Run 1's sign-off was
+stopped after its timing groups, so its DRC and LVS were not run.
+
 Flow rows up to "Port buffers and names" are the flow's own report at
 nominal RC, and "Report at RC corners" is the same layout timed at the
 sign-off's RC corners. Sign-off rows are the sign-off command's runs at its own
@@ -48,4 +68,5 @@ placement), ``cts_route.rst`` (clock tree, reset tree and routing),
 ``eco_exposure.rst`` (the base against the second stepping's limits, and the
 ECO plan), ``eco.rst`` (the ECO runs), ``timing_base.rst`` and
 ``timing_eco.rst`` (timing summaries of both revisions, generated from their
-whole runs), ``release.rst`` (the release runs of both configurations).
+whole runs), ``release.rst`` (the release runs of both configurations), ``compact.rst``
+(the compact derivative's floorplan and runs).

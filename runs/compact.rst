@@ -1,0 +1,114 @@
+Compact derivative
+==================
+
+The compact derivative is the release 1.0 netlist (RTL frozen since
+``067b9e3``, ``QUEUE_ENTRIES`` = 10) in an outline of at most 5.0 mm2, closed
+directly at the second stepping's 0.06 ns hold uncertainty and 0.8 ns
+transition limit. Its flow variant is ``flow/compact/config.mk``, which reads
+the base's settings and changes the outline, the gap between SRAM backs, the
+constraints (``flow/compact/sdc``) and two repair targets. Every run below used
+the same synthesized netlist and 8 threads. Timing is the slow corner for
+setup and the fast corner for hold, functional mode.
+
+The released revisions
+----------------------
+
+The SHA-256 of both released final DEFs, as built at release 1.0's commit
+``8507b93`` (CI rehearsal on a clean clone):
+
+=============================  ==================================================================
+DEF                            SHA-256
+=============================  ==================================================================
+base ``6_final.def``           ``d419f0804a2ac2b8f9d007880d51cd3fd6e241e2a829fcf0338665f9fa96f7c9``
+second stepping ``6_final.def`` ``860139b3a2af455e721cebf30da387373d4e1eef0f0db5bde1f96892d7dfc77b``
+=============================  ==================================================================
+
+``make final`` and ``make eco`` at commit ``da6a79b``, after the change to the
+shared band script (``bands.tcl`` and ``macros.tcl`` take the gap between SRAM
+backs and the routing SRAMs' height as settings, whose defaults are the
+base's), rebuilt both files with the same SHA-256. The shared scripts
+therefore do not move the released layouts, and their whole sign-off was not
+run again.
+
+Runs
+----
+
+=======================================  ==========  ========  ========  =========  ===================  =====
+Run                                      Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow             DRC
+=======================================  ==========  ========  ========  =========  ===================  =====
+1. Base band grid, 40 um gap             placement   -2.096    -34.5     -0.303     n/a                  n/a
+1. Base band grid, 40 um gap             global rt   +0.097    0         n/a        21 tracks, 20 edges  n/a
+2. Routing SRAMs on the channels         global rt   -0.381    -6.7      n/a        21 tracks, 19 edges  n/a
+1. Base band grid, 40 um gap             routed      -0.206    -1.18     +0.061     21 tracks, 20 edges  0
+1. Sign-off (stopped after timing)       sign-off    -0.112    -0.306    pass       n/a                  n/a
+3. 44 um gap, setup aim +0.2 ns          global rt   +0.357    0         n/a        322 tracks, 230 edg  n/a
+3. 44 um gap, setup aim +0.2 ns          routed      +0.017    0         +0.049     322 tracks, 230 edg  0
+=======================================  ==========  ========  ========  =========  ===================  =====
+
+Die 1877.28 x 2659.66 um (4.993 mm2) in every run, with 70.18% starting
+utilization (cells after the scan swap and SRAMs over the core). Flow rows are
+the flow's own estimate at nominal RC; the sign-off row is the sign-off
+command's maximum RC. Standard-cell area after routing: 1.717 mm2 (run 1) and
+1.726 mm2 (run 3).
+
+1. The base's band grid with its width, 687 rows instead of 778 and 40 um
+   between SRAM backs: every band 648.27 um, every channel 169.57 um. Placed
+   density is 61% to 74% by region, against 33% to 62% on the base, and the
+   worst placed path (-2.096 ns) is one weak gate in expander 2 driving a long
+   wire, which the clock-tree repair took up. Global route ends 20 edges over,
+   at the north-east corner of routing SRAM 3 and the mouth of channel 3 (11
+   of the 16 edges listed lie between y = 2181 and 2217 um), where bank 3's
+   traffic turns round the SRAM corner into the centre column, the only way
+   south past the SRAM strip beside the SRAMs. Routed, the flow read -0.206
+   ns and the sign-off -0.112 ns (6 endpoints, -0.306 ns in all), on
+   ``g_landing[6].u_landing.u_queue.group_addr[26]`` into the entry sums of
+   the combining queue, a path of 30 gates with 0.21 ns of launch clock
+   after capture. The floorplan check found the gap between bands 1 and 2 at
+   37.3 um, under its 40 um floor: the snap of the SRAMs to the rows took
+   the 40 um aim down by most of a row. The sign-off run was stopped after its
+   timing, IR and routing groups to start run 3; every group that had
+   finished passed but slack.
+2. Routing SRAMs centred on their channels, so that the two SRAM columns
+   block the same heights only where the routing SRAM is taller than the
+   channel. The overflow did not drop (19 edges) and moved to other SRAM
+   corners, and the reset tree's recovery paths took -0.381 ns. Not kept.
+3. A 44 um aim for the gap, one row above the floor, and a setup aim of
+   0.2 ns at the global-route repair, since run 1's repair stopped at +0.097
+   ns on its own estimate and the routed layout kept 0.2 to 0.3 ns less. The
+   flow's routed report reads +0.017 ns, with 0 router violations. The
+   repair resized 7,284 cells and added 891 buffers, and the global route now
+   ends 230 edges over (322 tracks), most on Metal3 and Metal5 in the
+   horizontal direction in channel 3 (tightest area 1209.6 to 1238.4 um by
+   2332.8 to 2361.6 um, 117%).
+
+Own checks on run 3
+-------------------
+
+``make compact-routed compact-checks`` on run 3's layout, at commit
+``900bb89``:
+
+- Routed-layout gate: 16 passed, 0 failed (structure and constraints in both
+  modes, 0 router markers, setup and hold met in both modes at both corners
+  on the flow's estimate).
+- Clocks: insertion delay at most 2.208 ns at the slow corner (mean 2.070
+  ns, limit 3.0 ns); SRAM clock lead 0.346 to 0.631 ns on the register mean;
+  clock slew at most 0.194 ns; 20 passed.
+- Hold buffers and delay cells: 0.549% of the cell area (limit 2%).
+- Scan shift through all 16 chains: 16 passed. Chains of 772 and 773 flops,
+  all 12,366 scan flops on chains.
+- Equivalence of the synthesized and final netlists with the RTL: both
+  EQUIVALENT.
+- Floorplan targets on the final layout: 0 failed; gaps between SRAM backs
+  41.1, 44.8 and 41.0 um, channels 165.8 um, centre column 244.6 um, every
+  pin on its edge and band.
+
+What is open
+------------
+
+- Global-route overflow is not zero in any run. Run 1 (21 tracks, 20 edges)
+  is the best figure; run 3 traded it for setup. The cause on the congestion
+  map is the shared north-south way at the SRAM strips in run 1 and the
+  horizontal traffic into channel 3 in run 3, both at a starting utilization
+  of 70%.
+- The sign-off figures of run 3 are in the README's table and
+  ``runs/signoff.csv`` where the run finished.
