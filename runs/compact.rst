@@ -43,6 +43,7 @@ Run                                      Stage       WNS (ns)  TNS (ns)  Hold (n
 1. Sign-off (stopped after timing)       sign-off    -0.112    -0.306    pass       n/a                  n/a
 3. 44 um gap, setup aim +0.2 ns          global rt   +0.357    0         n/a        322 tracks, 230 edg  n/a
 3. 44 um gap, setup aim +0.2 ns          routed      +0.017    0         +0.049     322 tracks, 230 edg  0
+3. Sign-off, whole run (``d453c09``)     sign-off    +0.104    0         +0.050     322 tracks, 230 edg  pass
 =======================================  ==========  ========  ========  =========  ===================  =====
 
 Die 1877.28 x 2659.66 um (4.993 mm2) in every run, with 70.18% starting
@@ -110,5 +111,12 @@ What is open
   map is the shared north-south way at the SRAM strips in run 1 and the
   horizontal traffic into channel 3 in run 3, both at a starting utilization
   of 70%.
-- The sign-off figures of run 3 are in the README's table and
-  ``runs/signoff.csv`` where the run finished.
+- The whole sign-off run of run 3's layout gave ``SIGNOFF PASS`` (29
+  passed) with the inputs of commit ``d453c09``, recorded with ``--record``
+  in ``runs/signoff.csv``; its timing summary is ``timing_compact.rst``. A
+  first attempt at that run was stopped and thrown away, because a check run
+  beside it wrote the base's layout over the derivative's final DEF (a
+  ``CHECK_DEF`` given to ``make check-hold-cells`` is also the export rule's
+  target); the DEF was rebuilt by the final stage and the run started again.
+- Not run yet: the derivative's release run, ``make views REVISION=compact``
+  and ``make signoff`` on a fresh clone with all three configurations.

@@ -37,6 +37,7 @@ Run                        Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 1. 40 um gap               sign-off    -0.112    -0.306    pass       21 tracks    n/a    1.717       4.993      70.18%
 3. 44 um gap, aim +0.2     global rt   +0.357    0         n/a        322 tracks   n/a    n/a         4.993      70.18%
 3. 44 um gap, aim +0.2     routed      +0.017    0         +0.049     322 tracks   0      1.726       4.993      70.18%
+3. 44 um gap, aim +0.2     sign-off    +0.104    0         +0.050     322 tracks   pass   1.726       4.993      70.18%
 =========================  ==========  ========  ========  =========  ===========  =====  ==========  =========  =====
 
 The derivative's flow rows are the flow's estimate at nominal RC, and its
