@@ -118,5 +118,11 @@ What is open
   beside it wrote the base's layout over the derivative's final DEF (a
   ``CHECK_DEF`` given to ``make check-hold-cells`` is also the export rule's
   target); the DEF was rebuilt by the final stage and the run started again.
-- Not run yet: the derivative's release run, ``make views REVISION=compact``
-  and ``make signoff`` on a fresh clone with all three configurations.
+- ``make views REVISION=compact`` at commit ``a015763`` wrote the
+  derivative's 12 hand-off views and read each back (12 read-backs passed).
+  The final DEF of the signed-off layout has SHA-256
+  ``3e31346ff8b10e647550f0e2f5c2b469bd2cf29f04dce383eda5b96c5d185394``; CI on a
+  clean clone of ``d453c09`` built the same file, and the base's release file
+  beside it.
+- Not run yet: the derivative's release run and ``make signoff`` on a fresh
+  clone with all three configurations.
