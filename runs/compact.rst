@@ -124,5 +124,10 @@ What is open
   ``3e31346ff8b10e647550f0e2f5c2b469bd2cf29f04dce383eda5b96c5d185394``; CI on a
   clean clone of ``d453c09`` built the same file, and the base's release file
   beside it.
+- CI (``.ci/run``, which runs ``make ci``) on a clean clone of ``d453c09``
+  with an empty home folder exited 0 in 26.7 minutes, with the derivative's
+  sub-make beside the base's. It rebuilt all three final DEFs with the
+  SHA-256 above: the base's and the second stepping's release files and the
+  derivative's signed-off file.
 - Not run yet: the derivative's release run and ``make signoff`` on a fresh
   clone with all three configurations.
