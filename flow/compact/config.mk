@@ -24,11 +24,19 @@ export BAND_BACK_GAP = 44
 # Repair
 # Keep 10% of the 0.8 ns transition limit for routing, as the second stepping's ECO found it needs.
 export SLEW_MARGIN = 10
-# Aim setup 0.2 ns past zero at global route: on the first routed layout the flow's estimate read
-# -0.206 ns where the sign-off's maximum RC read -0.112 ns, but the global-route repair had stopped at
-# +0.097 ns on its own estimate, 0.2 to 0.3 ns more than the routed layout kept.
-export SETUP_SLACK_MARGIN = 0.2
+# Aim setup past zero after detailed routing, by the repair on extracted wires, not at global route:
+# aimed 0.2 ns past zero at global route (run 3), the repair there resized 7,284 cells, added 891
+# buffers and took the overflow from 20 gcell edges to 230. The routed repair extracts at nominal
+# capacitance, and on run 3 it read +0.298 ns where the flow's report at the slow corner's 1.12 times
+# that capacitance read +0.017 ns: it aims 0.3 ns past zero to cover that gap.
+export ROUTED_SETUP_MARGIN = 0.3
 
 # Routing SRAMs centred on their band's channel, not at the band's foot, so that the centre column
 # is not the only way north across the band at the routing SRAM's height
 export BAND_ROUTE_PLACE = foot
+
+# Align the SRAMs' pin edges and the routing SRAMs' east edge to the global router's gcell grid, of
+# 15 Metal2 pitches: 16 of the 18 overflowing edges that run 1 listed lay at the pin-edge corners of
+# routing SRAM 3 and counter SRAM 6, whose pin edges cut their gcells 3.3 and 3.0 um in. The pin
+# edges of bands 0 and 2 cut theirs under 1.2 um and had none (band 1's cut 2.8 um and had none).
+export BAND_GCELL_GRID = 7.2

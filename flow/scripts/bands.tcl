@@ -20,6 +20,35 @@ set counter_height 219.77
 set spare [expr {$core_x1 - $core_x0 - $route_width - $counter_width}]
 set west_width [expr {min(150.0, max(110.0, min(130.0, $spare - 245.0)))}]
 set west_width [expr {0.48 * floor($west_width / 0.48)}]
+
+# Global-route gcell grid that the SRAM edges are aligned to, if BAND_GCELL_GRID sets its pitch
+# An SRAM edge that cuts a gcell a few um in leaves that gcell part of its tracks but all the wires to
+# the pins or round the corner there. Each pin edge, and the routing SRAMs' east edge beside the
+# centre column, is put 0.7 to 1.3 um past a gcell line instead, so the gcell that holds the pins or
+# the corner keeps most of its tracks. Heights then follow the 0.42 um track pitch, not the rows.
+set gcell [expr {[info exists ::env(BAND_GCELL_GRID)] ? $::env(BAND_GCELL_GRID) : 0}]
+set gcell_inset 0.9
+proc gcell_residue {v} {
+    upvar gcell pitch
+    set r [expr {fmod($v, $pitch)}]
+    expr {$r > $pitch / 2 ? $r - $pitch : $r}
+}
+if {$gcell > 0} {
+    # Widest west strip up to the current one whose routing SRAM's east edge lands inside the gcell
+    # just past a line, on the 0.48 um site grid
+    set aligned 0
+    for {set w $west_width} {$w >= 110.0} {set w [expr {$w - 0.48}]} {
+        set r [gcell_residue [expr {$core_x0 + $w + $route_width}]]
+        if {$r >= 0.5 && $r <= 1.3} {
+            set west_width $w
+            set aligned 1
+            break
+        }
+    }
+    if {!$aligned} {
+        utl::error FLW 913 "No west strip from 110 um puts the routing SRAMs' east edge on the gcell grid"
+    }
+}
 set centre_width [expr {$spare - $west_width}]
 if {$centre_width < 240.0} {
     utl::error FLW 910 [format "Core %.1f um wide leaves %.1f um for the centre column" \
@@ -49,6 +78,28 @@ proc row_y {y} {
     expr {$origin + 3.78 * round(($y - $origin) / 3.78)}
 }
 
+# Height near y, on the 0.42 um track grid, that puts the edge at y + edge (the pin edge) gcell_inset
+# past a gcell line, towards the SRAM's inside: sign 1 for an edge with the SRAM below it, -1 above.
+# Of the two nearest such heights, the nearer one that leaves at least floor (in um) to the band's
+# edge at side (the SRAM's back): lower for a back below, upper for a back above.
+proc gcell_y {y edge sign floor side} {
+    upvar gcell pitch gcell_inset inset core_y0 origin
+    set line [expr {$pitch * floor(($y + $edge - $sign * $inset) / $pitch)}]
+    set best ""
+    foreach l [list $line [expr {$line + $pitch}]] {
+        set c [expr {$l + $sign * $inset - $edge}]
+        set c [expr {$origin + 0.42 * round(($c - $origin) / 0.42)}]
+        if {($side eq "lower" && $c < $floor) || ($side eq "upper" && $c > $floor)} continue
+        if {$best eq "" || abs($c - $y) < abs($best - $y)} {
+            set best $c
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 914 [format "No height near %.2f puts the SRAM's pin edge on the gcell grid" $y]
+    }
+    return $best
+}
+
 # Height of each routing SRAM: at the band's foot beside counter SRAM 2j unless BAND_ROUTE_PLACE is
 # channel, which centres it on the band's channel, so that the two SRAM columns block the same height
 # only where the routing SRAM is taller than the channel.
@@ -66,8 +117,19 @@ set channel_y0 {}
 set channel_y1 {}
 for {set j 0} {$j < $bands} {incr j} {
     set y0 [expr {$core_y0 + $j * $band_height}]
-    set lower [row_y [expr {$y0 + $back_gap / 2}]]
-    set upper [row_y [expr {$y0 + $band_height - $back_gap / 2 - $counter_height}]]
+    if {$gcell > 0} {
+        # Pin edges: the top of the routing SRAM and the lower counter SRAM, which share a height,
+        # aimed between them, and the bottom of the upper counter SRAM. Each back keeps at least
+        # 20.25 um to the band's edge, so that two backs stay 40.5 um apart.
+        set y1 [expr {$y0 + $band_height}]
+        set lower [gcell_y [expr {$y0 + $back_gap / 2}] [expr {($route_height + $counter_height) / 2}] 1 \
+            [expr {$y0 + 20.25}] lower]
+        set upper [gcell_y [expr {$y1 - $back_gap / 2 - $counter_height}] 0 -1 \
+            [expr {$y1 - 20.25 - $counter_height}] upper]
+    } else {
+        set lower [row_y [expr {$y0 + $back_gap / 2}]]
+        set upper [row_y [expr {$y0 + $band_height - $back_gap / 2 - $counter_height}]]
+    }
     lappend band_y0 $y0
     lappend lower_y $lower
     lappend upper_y $upper
@@ -83,3 +145,13 @@ puts [format "Bands: west strip %.2f, routing column %.2f, centre column %.2f, l
     $west_width $route_width $centre_width $counter_width]
 puts [format "Bands: band %.2f um, channel %.2f um, gap between backs %.2f um" \
     $band_height [expr {[lindex $channel_y1 0] - [lindex $channel_y0 0]}] $back_gap]
+if {$gcell > 0} {
+    for {set j 0} {$j < $bands} {incr j} {
+        set lower [lindex $lower_y $j]
+        puts [format "Bands: band %d pin edges %.2f past the gcell line at the routing SRAM, %.2f at counter SRAM %d, %.2f at counter SRAM %d; channel %.2f um" \
+            $j [gcell_residue [expr {$lower + $route_height}]] [gcell_residue [expr {$lower + $counter_height}]] \
+            [expr {2 * $j}] [expr {-[gcell_residue [lindex $upper_y $j]]}] [expr {2 * $j + 1}] \
+            [expr {[lindex $channel_y1 $j] - [lindex $channel_y0 $j]}]]
+    }
+    puts [format "Bands: routing SRAMs' east edge %.2f past the gcell line" [gcell_residue $route_x1]]
+}
