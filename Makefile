@@ -118,7 +118,7 @@ ci-compact:
 COMPACT_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/compact
 COMPACT_SIGNOFF_CONFIG = signoff/needlefish_na_compact.toml
 COMPACT = $(MAKE) --no-print-directory LAYOUT_VARIANT=compact CHECK_RESULTS=$(COMPACT_RESULTS) \
-	CHECKS_DIR=$(BUILD_DIR)/checks_compact CLOCK_SDC_DIR=$(PROJECT_DIR)/flow/compact/sdc
+	CHECKS_DIR=$(BUILD_DIR)/checks_compact CLOCK_SDC_DIR=$(PROJECT_DIR)/flow/compact/sdc CLOCK_MAX_SLEW=0.8
 
 .PHONY: compact compact-early compact-routed compact-checks
 
@@ -144,7 +144,7 @@ compact-floorplan-final: $(CHECK_DEF)
 	$(FLOORPLAN_CHECK) --def $(CHECK_DEF)
 
 # Second stepping: the project's checks on the ECO layout, against its own constraints
-ECO_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(BUILD_DIR)/checks_eco
+ECO_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(BUILD_DIR)/checks_eco CLOCK_MAX_SLEW=0.8
 ECO_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/eco
 ECO_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/eco
 ECO_ROUTED_DIR = $(BUILD_DIR)/checks_eco/routed
