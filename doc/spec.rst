@@ -392,7 +392,7 @@ Item                            Value
 ==============================  ===================================
 Cells after scan swap           1,542,302 um2 (12,365 flops)
 SRAMs                           1,805,611 um2
-Core                            1836.96 x 2596.86 um (687 rows)
+Core                            1836.96 x 2593.08 um (686 rows)
 Die                             1877.28 x 2659.66 um (4.993 mm2)
 Aspect ratio                    1.417
 Starting utilization            70.18%
@@ -404,18 +404,27 @@ The width cannot shrink. A routing SRAM (784.48 um) and a counter SRAM
 floor for the ingress buffers and the 16-to-4 bank traffic, so the core is at
 least 1,830 um wide; the base's 1836.96 um is kept. The height then follows
 from the slot: 5,000,000 / 1877.28 = 2663.4 um of die at most, with the base's
-31.40 um margins top and bottom, which leaves 2600.6 um, 687 whole rows of
-3.78 um. The aspect ratio of 1.417 lies inside 1.0 to 1.6. The SRAMs keep
+31.40 um margins top and bottom, which leaves 2600.6 um for the core. Rows
+start on the 3.78 um grid from the die's origin, at 34.02 um, so the core
+holds 686 whole rows (2593.08 um). The aspect ratio of 1.417 lies inside 1.0 to 1.6. The SRAMs keep
 their 1.806 mm2, so all 0.646 mm2 that the outline gives up is taken from
 the standard-cell area, and the starting utilization rises from 62% to
 70.18%.
 
 Each band is 648.27 um, of which the two counter SRAMs take 439.54 um. The
 gap between SRAM backs carries only wires and, between bands 1 and 2, the 38
-drain status and response pins, so it is held at its 40 um floor and the
-channel keeps the rest. The aim is 44 um, one row above the floor, because
-the snap of the SRAMs to the rows took a 40 um aim to 37.3 um; each channel
-is then 165.79 um. Each landing unit's read-modify-write loop stays beside its
+drain status and response pins, so it is held near its 40 um floor and the
+channel keeps the rest. The SRAMs' heights are then set by the global
+router's gcell grid (7.2 um): each pin edge, the top of the routing SRAM and
+the lower counter SRAM and the bottom of the upper counter SRAM, lies 0.7 to
+1.3 um past a gcell line, on the 0.42 um track grid, so that the gcell that
+holds the pins keeps most of its tracks; every SRAM back keeps at least
+20.25 um to its band's edge. Snapped to the rows instead, the pin edges of
+bands 1 and 3 cut their gcells 2.4 to 3.3 um in, and the global route
+overflowed at their corners. The channels are 164.11, 163.69, 156.55 and
+156.55 um, and the gaps between backs 44.4, 52.0 and 52.0 um. For the same
+reason the west strip is 118.08 um, so that the routing SRAMs' east edge lies
+1.12 um past a gcell line, and the centre column is 248.9 um. Each landing unit's read-modify-write loop stays beside its
 counter SRAM in the channel and the centre column, each lookup stays in its
 region along its routing SRAM's pin edge, and the long west-to-east wires run
 on Metal5 across the SRAM strips, as in the base. Pins keep their sides and
@@ -424,12 +433,18 @@ scan stitching are the base's scripts on the new outline, and the scan chains
 are stitched again by location.
 
 The derivative's repair keeps 10% of the 0.8 ns transition limit for
-routing, and aims setup 0.2 ns past zero at global route, because on the
-first routed layout the flow's own estimate after global route was 0.2 to
-0.3 ns kinder than the routed layout.
+routing, and aims setup 0.3 ns past zero in the repair after detailed
+routing, which extracts at nominal capacitance where the slow corner's
+sign-off takes 1.12 times that. An aim of 0.2 ns at global route, tried
+first, resized thousands of cells there and took the overflow from 20 gcell
+edges to 230.
 
 The runs and their figures are in the run records. Global-route overflow is
-not yet zero: at 70% utilization the centre column beside the SRAM strips,
-the only way north and south there, and the mouth of the top band's channel
-overflow. Routing the SRAMs at the channels' height instead of the bands' foot
-moved the overflow to other SRAM corners without reducing it.
+not zero: the layout ends 5 tracks over on 5 gcell edges, three inside the
+channels of bands 1 and 2, where the landing units' cells stand densest, and
+two in the centre column beside the top routing SRAM, the only way north and
+south there. Routing the SRAMs at the channels' height instead of the bands'
+foot moved the overflow to other SRAM corners without reducing it, and soft
+keep-outs beside the routing SRAMs in the centre column, or a channel mouth
+kept free only up to the landing column, pushed cells into the channels and
+raised it to 34 to 38 edges.

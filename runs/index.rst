@@ -38,11 +38,20 @@ Run                        Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  
 3. 44 um gap, aim +0.2     global rt   +0.357    0         n/a        322 tracks   n/a    n/a         4.993      70.18%
 3. 44 um gap, aim +0.2     routed      +0.017    0         +0.049     322 tracks   0      1.726       4.993      70.18%
 3. 44 um gap, aim +0.2     sign-off    +0.104    0         +0.050     322 tracks   pass   1.726       4.993      70.18%
+4. Aim after routing       global rt   +0.132    0         n/a        80 tracks    n/a    1.719       4.993      70.18%
+4. Aim after routing       routed      +0.077    0         +0.041     80 tracks    0      1.719       4.993      70.18%
+5. SRAMs on gcell grid     global rt   +0.055    0         n/a        5 tracks     n/a    1.740       4.993      70.18%
+5. SRAMs on gcell grid     routed      +0.098    0         +0.062     5 tracks     0      1.740       4.993      70.18%
+5. SRAMs on gcell grid     sign-off    +0.188    0         +0.062     5 tracks     pass   1.740       4.993      70.18%
+6. Centre way kept free    global rt   +0.153    0         n/a        38 tracks    n/a    1.729       4.993      70.18%
+7. Centre way, mouth 0     global rt   +0.205    0         n/a        34 tracks    n/a    1.718       4.993      70.18%
 =========================  ==========  ========  ========  =========  ===========  =====  ==========  =========  =====
 
 The derivative's flow rows are the flow's estimate at nominal RC, and its
 sign-off rows the sign-off command at its RC corners. Run 1's sign-off was
-stopped after its timing groups, so its DRC and LVS were not run.
+stopped after its timing groups, so its DRC and LVS were not run. Run 5 is
+the layout signed off (whole run with the inputs of commit ``996861a``);
+areas of global-route rows are those of the routed layout of the same run.
 
 Flow rows up to "Port buffers and names" are the flow's own report at
 nominal RC, and "Report at RC corners" is the same layout timed at the

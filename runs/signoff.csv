@@ -30,19 +30,19 @@ needlefish_na_compact,bench_oneword_short_words_per_cycle,4
 needlefish_na_compact,bench_oneword_words_per_cycle,4
 needlefish_na_compact,bench_oneword_words_per_cycle_bank,1
 needlefish_na_compact,bench_window_cycles,4683
-needlefish_na_compact,cell_area_um2,1.72589e+06
+needlefish_na_compact,cell_area_um2,1.74039e+06
 needlefish_na_compact,core_area_um2,4.76338e+06
 needlefish_na_compact,die_area_um2,4.99293e+06
 needlefish_na_compact,excepted_endpoints,2126
 needlefish_na_compact,exceptions,8
-needlefish_na_compact,hold_slack_ns,0.050008
+needlefish_na_compact,hold_slack_ns,0.062389
 needlefish_na_compact,max_delays_ns,8
 needlefish_na_compact,period_ns,8
-needlefish_na_compact,power_mw,38.094
-needlefish_na_compact,setup_slack_ns,0.103786
+needlefish_na_compact,power_mw,38.3991
+needlefish_na_compact,setup_slack_ns,0.187841
 needlefish_na_compact,synth_cells,93648
 needlefish_na_compact,timed_endpoints,54137
-needlefish_na_compact,wire_length_um,6.70462e+06
+needlefish_na_compact,wire_length_um,6.68095e+06
 needlefish_na_eco,bench_cycles,9597
 needlefish_na_eco,bench_drain_data_edge,3
 needlefish_na_eco,bench_first_word_edge,7
