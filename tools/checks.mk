@@ -32,18 +32,22 @@ CHECK_STAGE ?= 3_place
 CHECK_RESULTS ?= $(BUILD_DIR)/layout/results/ihp-sg13g2/needlefish_na/base
 CHECK_DB ?= $(CHECK_RESULTS)/$(CHECK_STAGE).odb
 CHECK_LAYOUT_DIR = $(CHECKS_DIR)/layout/$(CHECK_STAGE)
-CHECK_DEF ?= $(CHECK_LAYOUT_DIR)/needlefish_na.def
-CHECK_NETLIST ?= $(CHECK_LAYOUT_DIR)/needlefish_na.v
+# The router writes the DEF and netlist into the checks folder only. CHECK_DEF or CHECK_NETLIST given
+# on the command line point the checks at another file, which is read and never written.
+CHECK_EXPORT_DEF = $(CHECK_LAYOUT_DIR)/needlefish_na.def
+CHECK_EXPORT_NETLIST = $(CHECK_LAYOUT_DIR)/needlefish_na.v
+CHECK_DEF ?= $(CHECK_EXPORT_DEF)
+CHECK_NETLIST ?= $(CHECK_EXPORT_NETLIST)
 CHECK_SYNTH_NETLIST ?= $(BUILD_DIR)/synth/needlefish_na.v
 
 .PHONY: layout-views xcheck scan-shift equiv
 
 # DEF and netlist of the checked database, written by the router
-layout-views: $(CHECK_DEF)
+layout-views: $(CHECK_EXPORT_DEF)
 
-$(CHECK_DEF) $(CHECK_NETLIST) &: $(CHECK_DB)
+$(CHECK_EXPORT_DEF) $(CHECK_EXPORT_NETLIST) &: $(CHECK_DB)
 	mkdir -p $(CHECK_LAYOUT_DIR)
-	EXPORT_DB=$(CHECK_DB) EXPORT_DEF=$(CHECK_DEF) EXPORT_VERILOG=$(CHECK_NETLIST) \
+	EXPORT_DB=$(CHECK_DB) EXPORT_DEF=$(CHECK_EXPORT_DEF) EXPORT_VERILOG=$(CHECK_EXPORT_NETLIST) \
 		$(CHECK_ROUTER) -exit -threads $(CHECK_THREADS) -log $(CHECK_LAYOUT_DIR)/export.log \
 		$(PROJECT_DIR)/scripts/export_layout.tcl
 
