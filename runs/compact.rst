@@ -208,7 +208,18 @@ What is open
 - ``make views REVISION=compact`` on run 5's layout wrote its 12 hand-off
   views and read each back (12 read-backs passed). The final DEF has SHA-256
   ``85e69b5f3afc226fd43f6b4c6632e2e2c078d75d3074455ce0fcc6398d555b4b``.
-- RELEASE_ITEMS
+- The release run (``signoff run signoff/needlefish_na_compact.toml
+  --release``) on run 5's layout gave ``SIGNOFF PASS`` (30 passed, its
+  record check 24 of 24 figures within 2% of ``runs/signoff.csv``) at commit
+  ``b1135dc``; see ``release.rst``.
+- CI (``.ci/run``) on a clean clone of ``b1135dc`` with an empty home folder
+  exited 0 in 1,710 s (28.5 minutes). It rebuilt all three final DEFs with
+  the SHA-256 recorded here: the base's ``d419f080...`` and the second
+  stepping's ``860139b3...`` release files, and run 5's ``85e69b5f...``.
+- ``make signoff`` on a fresh clone at commit ``b1135dc`` built all three
+  layouts (the same three final DEFs), passed the project's checks on each
+  and gave ``SIGNOFF PASS`` on all three configurations in 6,031 s; see
+  ``release.rst``.
 
 Run 3 (superseded)
 ------------------

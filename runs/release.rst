@@ -46,3 +46,45 @@ passed every check that ``make ci`` names, the ECO's routed-layout gate and
 equivalence check among them. Its hold-cell figure on the base's final layout
 was the same as the README gives: 701 cells (256 SRAM delay cells), 0.49% of
 1,691,429 um2 of cells.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the compact derivative. Its release run, ``signoff run
+signoff/needlefish_na_compact.toml --release -j 6 --out
+build/signoff/needlefish_na_compact_release``, judged run 5's layout
+(``compact.rst``) with the inputs of commit ``fcdaf05`` and the record that
+commit ``b1135dc`` holds (run 5's whole run had written it to
+``runs/signoff.csv`` just before).
+
+===========================  ===========  ============  ==============================================
+Configuration                Commit       Verdict       Checks
+===========================  ===========  ============  ==============================================
+``needlefish_na_compact``    ``b1135dc``  PASS          30 passed; not applicable: frozen, rebuilt,
+                                                        levels, faults
+===========================  ===========  ============  ==============================================
+
+The record check passed (24 figures within 2% of ``runs/signoff.csv``). The
+closing lines::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS needlefish_na_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The pending row ``compact_global_route_overflow`` is the project's own
+figure, which the sign-off command does not judge, so it did not hold the
+release run back. It is a target of the derivative that is missed (5 tracks
+over on 5 gcell edges against zero), so the derivative is released from its
+best routed layout and is not signed off against that target.
+
+``make signoff`` on a fresh clone at commit ``b1135dc`` then built both
+revisions and the derivative from the RTL to GDS, ran the project's checks on
+each, and ran all three configurations: ``SIGNOFF PASS`` for
+``needlefish_na`` (29 passed), ``needlefish_na_eco`` (30 passed) and
+``needlefish_na_compact`` (29 passed), each with its record check within 2%
+of ``runs/signoff.csv`` (24, 25 and 24 figures), in 6,031 s with exit status
+0. The three final DEFs it built have the SHA-256 recorded in
+``compact.rst``. The lock check was not applicable in that clone, which has
+no locked limits beside it to compare against; ``signoff lock`` passes in the
+working repository.
