@@ -12,7 +12,7 @@ message=$4
 shift 4
 
 here=$(cd "$(dirname "$0")" && pwd)
-build=${MODEL_BUILD:-/var/cache/needlefish/model}
+build=${MODEL_BUILD:-$here/../build/model}
 threads=${MODEL_THREADS:-2}
 limit=${MODEL_TIME_LIMIT:-300}
 cc=${MODEL_CC:-cc}

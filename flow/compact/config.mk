@@ -10,7 +10,7 @@ export SDC_FILE = $(COMPACT_DIR)sdc/flow.sdc
 
 # Floorplan
 # The base's width, which the two SRAM columns, the west strip and the centre column's 240 um floor
-# set, and 687 rows of core instead of 778: 4.993 mm2 of die, under the 5.0 mm2 slot.
+# set, and 686 rows of core instead of 778: 4.993 mm2 of die, under the 5.0 mm2 slot.
 export DIE_AREA = 0 0 1877.28 2659.66
 export CORE_AREA = 20.16 31.40 1857.12 2628.26
 export OUTLINE_UTILIZATION = 70.18
@@ -31,8 +31,8 @@ export SLEW_MARGIN = 10
 # that capacitance read +0.017 ns: it aims 0.3 ns past zero to cover that gap.
 export ROUTED_SETUP_MARGIN = 0.3
 
-# Routing SRAMs centred on their band's channel, not at the band's foot, so that the centre column
-# is not the only way north across the band at the routing SRAM's height
+# Routing SRAMs at their band's foot, beside counter SRAM 2j, as in the base. Centred on the
+# channel instead, they moved the global-route overflow to other SRAM corners without reducing it.
 export BAND_ROUTE_PLACE = foot
 
 # Align the SRAMs' pin edges and the routing SRAMs' east edge to the global router's gcell grid, of
