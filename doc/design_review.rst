@@ -253,3 +253,138 @@ and each counterexample is a test case.
      - A wait of one edge in step 2 samples drn_pending before it rises and
        drains a word before its first write.
      - ``+test=drains`` and ``+test=latency`` (drn_pending high at A+2).
+
+Review of the third stepping
+----------------------------
+
+The plan of the third stepping (the interface page's "Third stepping" section
+and the specification's section of that name, in their first form) was
+reviewed against the requirements before the patch was written, by a reviewer
+who had no part in it. Two of its cases were run on copies of the
+configuration port and the landing unit in the simulator. The interface and
+the plan were then changed as the fix column says, and the test patch was
+written from the changed interface by an author who did not write the RTL
+patch. ``+test=saturated`` is the third stepping's bench run. The ECO log is
+the flow log of ``make third``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - A clamp written at W = R-4 to R+2 around a clearing read of index 5
+       (R the edge after which ``rsp_valid`` is high). Simulated: returned
+       and cleared for W up to R-2, kept for the next read from R-1 on.
+     - holds
+     - None needed. The interface now states the rule against R alone.
+     - ``+test=saturated``, timing sweep at W = R-3, R-2, R-1 and R, plain
+       and clearing, with and without an earlier clamp of the same unit.
+   * - T2
+     - A bench that sees only the ports cannot check "every clamp written at
+       or before A+1 is returned", since W is internal, and the first text's
+       "may or may not" bullet contradicted its own rule.
+     - moderate
+     - The rule is stated against R. The interface gives the two port-side
+       bounds: no counter word before X+9 for a spike accepted at X, and
+       the drn_pending bound P-2 on the last write.
+     - ``+test=saturated`` (sweep from X+9; a read accepted at P-3 after a
+       16-descriptor chain must return the clamp).
+   * - T3
+     - Counter at 29000, operations +1000, +1000, +1000, -2000, +2000 reach
+       the lanes in that order, every partial sum in range. A backlogged lane
+       lets the last one be summed first: the write sees 33000, clamps, and
+       the drain returns 31767. This broke the plan's "not set" rule and the
+       base page's "any grouping" sentence.
+     - serious (text)
+     - Both statements now use an order-free condition: start value plus all
+       positive increments at most 32767, and plus all negative increments
+       at least -32768. The RTL is unchanged, and the base text is corrected
+       for every revision.
+     - ``+test=saturated`` (sums exactly at both bounds in three orders, no
+       bit); the model's may window for mixed signs in every run.
+   * - T4
+     - The one-sign "if and only if" ignored clearing reads and drains in
+       flight, was stated per unit, and did not say that zero increments and
+       masked halves never clamp.
+     - moderate (text)
+     - The rule is per counter and per interval (from reset, a drain, or a
+       clearing read that returned the bit). Zero increments and masked
+       halves are named.
+     - ``+test=saturated`` (both bounds in each unit, weight and scale 0 and
+       masked halves beside counters at a bound, drains at the bounds).
+   * - T5
+     - Clamps in both halves of one word, and in all eight units at one edge.
+     - holds
+     - None needed.
+     - ``+test=saturated`` (one word at opposite bounds, 0xFF with the four
+       banks at one edge).
+   * - T6
+     - A drain, the counter clear after reset, or an operation one or two
+       cycles after a drain through the bypass setting a bit.
+     - holds
+     - None needed.
+     - ``+test=saturated`` (drains of 32 words at the bounds, then a read of
+       0).
+   * - T7
+     - Reset falling while operations and a clearing read of index 5 are in
+       flight, and the first read after it.
+     - holds
+     - The text says "writes made after the reset".
+     - ``+test=saturated`` (five resets 1 to 4 edges after the STATUS word
+       is taken or while its response waits, then every register checked).
+       A reset at the edge that takes the STATUS word is not reached.
+   * - T8
+     - If the ECO copied the bypass multiplexer and both adders for the
+       overflow test, about 1,200 cells would load the one-cycle loop, and
+       the plan gave no loop slack.
+     - serious (plan)
+     - The ECO takes every net whose function the routed netlist already has,
+       found by simulating both netlists on the same random values. The
+       overflow test reused the routed saturation logic: the patch adds 134
+       gates in all, 16 flops, and no copy of the adders.
+     - ECO log: cells added, and the slack into the ``clamp`` flops (over
+       1.2 ns at the slow corner); sign-off timing.
+   * - T9
+     - The cross-die wire of about 2 mm cannot meet the 0.8 ns transition
+       limit unbuffered, against "no logic on the way".
+     - minor (text)
+     - The plan says "through buffers only". The repair buffers it, and the
+       path has a whole cycle with no exception.
+     - Sign-off transition and timing; ECO log (slack into ``saturated``).
+   * - T10
+     - The rule "nearest leaf with room" allows a gated leaf. On the write
+       stage's gated clock a clamp flop would hold 1, and a clearing read
+       could never clear the bit.
+     - serious (plan)
+     - New flops are clocked only from leaves of the free-running clock,
+       found by function, or from a new leaf buffer on the parent of the
+       nearest one. The final netlist is proved equal to the patched RTL.
+     - ``make third-equiv``; sign-off equiv and rtl checks.
+   * - T11
+     - The plan gave no ECO budget, named no equivalence proof and no
+       sign-off configuration.
+     - moderate (plan)
+     - Budget of 3,272 added or resized and 2,181 moved, from the second
+       stepping's 109,075 placed instances; removed cells are listed;
+       ``signoff/needlefish_na_third.toml``.
+     - Sign-off goals ``cells_changed`` and ``cells_moved``.
+   * - T12
+     - The new flops change the chain lengths, the eight configuration-port
+       flops land in one chain, and a flop appended at a chain's end could
+       end it on the synchronizer's first stage.
+     - minor (plan)
+     - Each new flop is stitched ahead of the nearest scan flop, so no chain
+       changes its end. The chain lengths are recorded.
+     - ``make third-checks`` (scan shift through every chain, floorplan and
+       chain targets).
+   * - T13
+     - Index 5 reads 0 in revision 0, which software could take as "no
+       clamps".
+     - minor (text)
+     - The interface tells software to read ``STATE[19:16]`` first.
+     - ``+test=saturated`` (STATE reads 0x00010A00 at rest).

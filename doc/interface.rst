@@ -98,7 +98,8 @@ and are handled as usual. Error bit 8 is set in these cases:
   waits for DATA words discards the incomplete write. The new word is then
   carried out as usual, so a STATUS word still gets its response.
 
-Bit 11 of a STATUS word matters only for the ERRORS register.
+Bit 11 of a STATUS word matters only for the ERRORS register, and in the
+third stepping also for the SATURATED register (see "Third stepping").
 
 Descriptors
 -----------
@@ -158,8 +159,12 @@ For example, ``c = 0`` with +32000, +32000 and -32000 gives 767 when each is
 added alone and 32000 when all three are summed first. The bounds are 767 and
 32000.
 
-A counter that stays within -32768 to 32767 at every partial sum equals the
-exact sum in any grouping.
+A counter equals the exact sum in any grouping where its start value plus the
+sum of its positive increments is at most 32767 and its start value plus the
+sum of its negative increments is at least -32768. A condition on the partial
+sums in order of arrival is not enough: a unit takes the heads of its four
+lanes together, so an operation that arrives late on one lane can be summed
+ahead of earlier operations that wait on another.
 
 Drains
 ------
@@ -252,7 +257,7 @@ Index  Name        Value
                    count.
 4      STATE       ``[1:0]`` drn_pending, ``[2]`` drn_half, ``[15:8]``
                    QUEUE_ENTRIES
-5-7    (reserved)  0
+5-7    (reserved)  0 (the third stepping uses index 5: see "Third stepping")
 =====  ==========  ==========================================================
 
 ======  ===================================================================
@@ -293,7 +298,8 @@ Latency
 -------
 
 With nothing contending, a spike accepted at edge 0 has its first counter word
-written at edge 9 at the latest. A drain request accepted at edge 0 returns its
+written at edge 9 at the latest, and no spike has a counter word written
+before edge 9. A drain request accepted at edge 0 returns its
 data after edge 3. Sustained landing is four counter words a cycle where the
 runs in progress in the four banks go to four different integration cores.
 Where the runs in progress of k banks all go to one integration core, and no
@@ -329,3 +335,96 @@ that send to one core are therefore served alike, also while drains hold the
 core back. Where two banks receive spikes at the same edges whose chains have
 the same runs in one core, each on words of its own, their operations land at
 rates within 1% of each other over 600 cycles or more.
+
+Third stepping
+--------------
+
+The third stepping (register-set revision 1) adds one status register and a
+revision field. Everything else on this page holds for it unchanged: ports,
+clocks, modes, the other registers, latencies and throughput. In the base, the
+second stepping and the compact derivative (register-set revision 0) the text
+above holds as written: index 5 reads 0 and ``STATE[31:16]`` reads 0.
+
+=====  ==========  ==========================================================
+Index  Name        Value in the third stepping
+=====  ==========  ==========================================================
+4      STATE       As above, and ``[19:16]`` the register-set revision: 1.
+                   ``[31:20]`` read 0.
+5      SATURATED   ``[7:0]`` sticky clamp bits, bit ``u`` for landing unit
+                   ``u``. With bit 11 of the STATUS word set, every bit that
+                   is returned is cleared. ``[31:8]`` read 0.
+6-7    (reserved)  0
+=====  ==========  ==========================================================
+
+Software tells the revisions apart by ``STATE[19:16]``: 0 in the base, the
+second stepping and the compact derivative, 1 in the third stepping.
+
+When a bit is set
+~~~~~~~~~~~~~~~~~
+
+Bit ``u`` is set by a write of landing unit ``u`` that clamps: a write-back
+whose saturated result differs from the exact sum of the counter and its
+group of increments (see "Counters"), in either half of the word, that is
+where the exact sum of a half lies below -32768 or above 32767. A write that
+clamps both halves sets the bit once. Writes of several units at one edge set
+their bits together. Take a counter's interval to start at reset, at each
+drain of its word and at each clearing read that returned bit ``u``; an
+operation that a drain did not return counts in the interval after it.
+
+- Where, within an interval, a counter's start value plus the sum of its
+  positive increments is at most 32767 and its start value plus the sum of
+  its negative increments is at least -32768, no write to that counter clamps.
+- Where every increment to a counter within an interval has one sign, and its
+  start value plus their sum passes the bound of that sign, a write to that
+  counter clamps and the bit is set. Once a counter sits at a bound, each
+  further increment of that sign into it clamps again.
+- Otherwise (both signs, and some order of the increments passes a bound) a
+  write may or may not clamp, since that depends on the grouping, which is not
+  visible at the ports. The counter value then lies between the bounds of
+  "Saturation with both signs".
+- An increment of zero (a weight or scale of zero) and a masked half never
+  clamp, even into a counter at a bound.
+- A drain's zero write never sets a bit, and neither does the counter clear
+  after reset.
+
+Where a drain is accepted while an operation on its word is still in flight,
+the order is free (see "Order on one word"), and the drained value tells
+which interval the operation counted in.
+
+Reading and clearing
+~~~~~~~~~~~~~~~~~~~~
+
+Let W be the edge of a clamping write (the edge of the write, as in
+"Timestep protocol"), and R the edge after which ``rsp_valid`` is high with
+the response of a STATUS word with index 5. The response register is loaded
+at edge R with the value that the SATURATED register holds after edge R-1.
+
+- The response returns a clamp if W is at most R-2, and does not return it if
+  W is R-1 or later.
+- A clearing read (bit 11 set) clears, at edge R, exactly the bits that its
+  response returns. A clamp that the response did not return is never lost:
+  a clamp written at edge R-1 or later stays set for the next read, even where
+  the same bit was returned and cleared.
+- A read without bit 11 leaves the register as it is.
+
+R is at least A+3, where A is the edge at which port 0 accepts the STATUS
+word, and later while words ahead in port 0 or an untaken response hold the
+configuration port. So every clamp written at or before edge A+1 is
+returned. To bound W from the ports:
+
+- A spike accepted at edge X writes no counter word before edge X+9 (see
+  "Latency"), so a response with R at most X+10 returns no clamp that only
+  that spike's operations can cause.
+- The last write of a spike's parity is at W at most P-2, where P is the
+  first edge at or after A+2 (A the edge that accepted the spike) at which
+  ``drn_pending`` is sampled low (see "Timestep protocol"). A STATUS word
+  accepted at edge P-3 or later therefore returns every clamp of those
+  spikes that no earlier clearing read returned.
+
+Reset clears the register, as it does the other status registers. A clamp
+whose write had not happened when the block entered reset is lost with its
+operation. The first read after reset returns only clamps of writes made
+after the reset.
+
+Software should read ``STATE[19:16]`` before it reads index 5, because in
+revision 0 index 5 reads 0 whether or not a counter clamped.

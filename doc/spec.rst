@@ -448,3 +448,75 @@ foot moved the overflow to other SRAM corners without reducing it, and soft
 keep-outs beside the routing SRAMs in the centre column, or a channel mouth
 kept free only up to the landing column, pushed cells into the channels and
 raised it to 34 to 38 edges.
+
+Third stepping
+--------------
+
+The third stepping adds the SATURATED status register and the register-set
+revision field of the interface page's "Third stepping" section to the second
+stepping, as a functional ECO on its routed layout, with no new synthesis or
+placement of the block. The frozen RTL stays as it is. The change is a patch
+(``eco/third``) that the build applies to copies of the RTL, and the patched
+copies are synthesized only to give the change's reference netlist.
+
+Logic and pipeline
+~~~~~~~~~~~~~~~~~~
+
+- Landing unit, write stage: the saturating adder's own overflow test (bits
+  18:15 of the exact 19-bit sum not all equal) of each half. A write clamps
+  where ``write_valid`` is high, ``write_drain`` and ``clearing`` are low and
+  either half's test is true. The result goes into a new flop, ``clamp``, with
+  the synchronized reset, at the edge of the write (W). The flop drives the
+  unit's new output. Nothing else in the unit changes.
+- Configuration port: the eight ``clamp`` flags cross the die from the landing
+  column to the centre column, through buffers only, into the sticky register
+  ``saturated[7:0]``:
+  ``saturated <= clamp | (saturated_clear ? 0 : saturated)`` at W+1, where
+  ``saturated_clear`` is the existing response load with the registered clear
+  bit and register index 5, as for ERRORS. A clamp and a clearing read at one
+  edge therefore keep the clamp.
+- The status multiplexer returns ``{24'd0, saturated}`` at index 5 and the
+  constant revision 1 at ``STATE[19:16]``. The response register is loaded at
+  R as before, so the read returns clamps written up to R-2.
+- The overflow test ends in the unit's own flop, so the one-cycle
+  read-modify-write loop gains only the load of the test's gates, and the
+  cross-die wire runs from flop to flop with a whole cycle (about 2 mm of
+  buffered wire, under 2 ns). No timing exception is added.
+- Added state: 8 ``clamp`` flops and 8 ``saturated`` flops, all with the
+  synchronized reset and all scan flops, on the free-running clock.
+
+Physical ECO
+~~~~~~~~~~~~
+
+The ECO (``eco/third/eco.tcl``) starts from the second stepping's routed
+database. ``scripts/eco_patch.py`` compares the reference netlist with the
+second stepping's final netlist by simulating both on the same random values
+of every register output, port and SRAM output. It finds the registers whose
+next state changed (it stops if any other than the ``clamp``, ``saturated``
+and ``rsp_data`` registers differs), and for each of them the cells to add:
+every net of the reference netlist whose function a routed net already has
+is taken from the layout, so only the logic that the layout lacks is added.
+The ECO then:
+
+- places each new cell at the centre of the routed nets that feed it and
+  legalizes it into free sites with every other cell locked, so no start cell
+  moves;
+- removes the cells of the response multiplexer that the change leaves
+  without loads;
+- clocks each new flop from the nearest leaf of the free-running clock tree
+  that has fewer than 8 sinks, and connects its reset to the nearest leaf of
+  the reset tree with fewer than 8 loads, with every tree cell in its place;
+- stitches each new flop into a chain ahead of the nearest scan flop, one new
+  flop in each of the 16 chains, so that no chain changes its end and the
+  chain lengths (773 or 774) still differ by at most one;
+- routes the touched nets by incremental global and detailed routing, extracts
+  the wires, mends transitions, hold and setup by buffering and sizing, and
+  routes again what the repair changed.
+
+The outline, pins, pin order, SRAMs and the clock and reset tree cells do not
+move. The ECO may add or resize at most 3% of the second stepping's 109,075
+placed instances (3,272) and move at most 2% (2,181), SRAMs and fill not
+counted. The second stepping's constraints (0.06 ns hold uncertainty, 0.8 ns
+transition limit) apply in both modes. The final netlist is proved equal to
+the patched RTL by the sign-off configuration ``signoff/needlefish_na_third.toml``
+and by the project's own equivalence step.
