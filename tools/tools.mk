@@ -203,3 +203,59 @@ eco-report: eco
 		$(BASE_LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_layout.tcl REPORT_STAGE=6_final CORNERS=$$corner \
 			REPORT_SDC=$(ECO_SDC_DIR)/$$mode.sdc RUN_LOG_NAME_STEM=6_final_$${mode}_$$corner || exit 1; \
 	done; done
+
+# Third stepping: the patched RTL's copies, their synthesis and the functional ECO on the second
+# stepping's routed layout, as the flow variant third
+include $(PROJECT_DIR)/eco/third/config.mk
+THIRD_DIR = $(BUILD_DIR)/third
+THIRD_RTL_DIR = $(THIRD_DIR)/rtl
+THIRD_RTL = $(THIRD_RTL_DIR)/nf_pkg.sv $(addprefix $(THIRD_RTL_DIR)/,$(filter-out nf_pkg.sv,$(notdir $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
+THIRD_SYNTH_DIR = $(THIRD_DIR)/synth
+THIRD_SYNTH_NETLIST = $(THIRD_SYNTH_DIR)/needlefish_na.v
+THIRD_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/third
+THIRD_PATCH = $(THIRD_DIR)/patch.tcl
+THIRD_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: third-sources third-synth third third-report
+
+third-sources:
+	bash $(PROJECT_DIR)/eco/third/apply.sh $(THIRD_DIR)
+
+third-synth: third-sources
+	@set -o pipefail && mkdir -p $(THIRD_SYNTH_DIR) && \
+	hash=$$(cat $(THIRD_RTL) $(TOOLS_DIR)synth.tcl $(FLOW_SDC) | sha256sum | cut -d" " -f1) && \
+	if [ -f $(THIRD_SYNTH_NETLIST) ] && [ "$$hash" = "$$(cat $(THIRD_SYNTH_DIR)/netlist.sha256 2>/dev/null)" ]; then \
+		echo "third-synth: patched RTL unchanged since the last run"; \
+	else \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+		$(SYNTHESIS) $(TOOLS_DIR)synth.tcl $(QUEUE_ENTRIES) $(THIRD_SYNTH_DIR) $(FLOW_SDC) $(THIRD_RTL) \
+			> $(THIRD_SYNTH_DIR)/synth.log 2>&1 && echo $$hash > $(THIRD_SYNTH_DIR)/netlist.sha256 && \
+		grep -E '^(cells|registers|area) ' $(THIRD_SYNTH_DIR)/synth.log; \
+	fi
+
+third_inputs = $(PROJECT_DIR)/eco/third/eco.tcl $(PROJECT_DIR)/eco/third/config.mk $(PROJECT_DIR)/scripts/eco_patch.py \
+	$(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc $(PROJECT_DIR)/scripts/tree_nets.tcl $(THIRD_SYNTH_NETLIST)
+
+third: eco third-synth
+	@set -o pipefail && mkdir -p $(THIRD_RESULTS) && cd $(THIRD_RESULTS) && \
+	hash=$$( (cat $(third_inputs) $(ECO_RESULTS)/6_final.sha256; echo "$(THIRD_SETTINGS)") | sha256sum | cut -d" " -f1) && \
+	if [ -f 6_final.gds ] && [ "$$hash" = "$$(cat 6_final.sha256 2>/dev/null)" ]; then \
+		echo "third: inputs unchanged since the last run"; \
+	else \
+		echo "third: inputs changed, running the functional ECO on the second stepping" && \
+		rm -f 6_* && \
+		python3 $(PROJECT_DIR)/scripts/eco_patch.py --old $(ECO_RESULTS)/6_final.v --new $(THIRD_SYNTH_NETLIST) \
+			--liberty $(THIRD_LIBERTY) --tcl $(THIRD_PATCH) $(THIRD_EXPECT:%=--expect '%') && \
+		$(BASE_LAYOUT) FLOW_VARIANT=third run RUN_SCRIPT=$(PROJECT_DIR)/eco/third/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+			ECO_START=$(ECO_RESULTS) ECO_PATCH=$(THIRD_PATCH) ECO_SDC_DIR=$(ECO_SDC_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+			$(THIRD_SETTINGS) && \
+		cp 6_1_fill.sdc 6_final.sdc && \
+		$(BASE_LAYOUT) FLOW_VARIANT=third do-6_report do-gds && echo $$hash > 6_final.sha256; \
+	fi
+
+# Timing of the third stepping's layout in each mode at each corner alone
+third-report: third
+	for mode in func shift; do for corner in slow fast; do \
+		$(BASE_LAYOUT) FLOW_VARIANT=third run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_layout.tcl REPORT_STAGE=6_final CORNERS=$$corner \
+			REPORT_SDC=$(ECO_SDC_DIR)/$$mode.sdc RUN_LOG_NAME_STEM=6_final_$${mode}_$$corner || exit 1; \
+	done; done
