@@ -100,7 +100,8 @@ check-routed-self: check-routed
 # the lock and the synthesis that they share. Each layout runs at its pinned thread count.
 CI_BASE = function unit xcheck placed-report check-floorplan check-floorplan-self early \
 	final layout-report check-routed check-routed-self scan-shift equiv check-clocks check-hold-cells \
-	eco-limits eco-limits-self eco eco-report eco-routed eco-equiv eco-checks
+	eco-limits eco-limits-self eco eco-report eco-routed eco-equiv eco-checks \
+	third third-report third-early third-routed third-equiv
 CI_COMPACT = compact-early compact compact-routed compact-checks
 
 .PHONY: ci-base ci-compact
@@ -182,6 +183,46 @@ eco-limits-self:
 eco-checks: eco
 	$(ECO_CHECKS) check-clocks check-hold-cells scan-shift
 	$(FLOORPLAN_CHECK) --def $(BUILD_DIR)/checks_eco/layout/6_final/needlefish_na.def
+
+# Third stepping: the project's checks on its layout, against the second stepping's constraints
+# and the patched RTL
+THIRD_SIGNOFF_CONFIG = signoff/needlefish_na_third.toml
+THIRD_CHECKS_DIR = $(BUILD_DIR)/checks_third
+THIRD_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(THIRD_RESULTS) CHECKS_DIR=$(THIRD_CHECKS_DIR) \
+	CHECK_STAGE=6_final CLOCK_MAX_SLEW=0.8 CHECK_RTL_DIR=$(THIRD_RTL_DIR) CHECK_SYNTH_NETLIST=$(THIRD_SYNTH_NETLIST)
+THIRD_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/third
+THIRD_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/third
+THIRD_ROUTED_DIR = $(THIRD_CHECKS_DIR)/routed
+
+.PHONY: third-early third-routed third-equiv third-checks third-function
+
+# Constraints and taps on the patched layout before it is routed again
+third-early: third
+	signoff run $(THIRD_SIGNOFF_CONFIG) --early $(THIRD_RESULTS)/6_0_eco_placed.def
+
+third-routed: third third-report
+	mkdir -p $(THIRD_ROUTED_DIR)
+	for mode in func shift; do \
+		ROUTED_DEF=$(THIRD_RESULTS)/6_final.def ROUTED_SDC=$(ECO_SDC_DIR)/$$mode.sdc \
+			openroad -no_init -exit -threads 4 -log $(THIRD_ROUTED_DIR)/$$mode.log scripts/check_routed.tcl > /dev/null; \
+	done
+	python3 scripts/check_routed.py --pending signoff/pending --name needlefish_na_third \
+		--structure $(THIRD_ROUTED_DIR)/func.log $(THIRD_ROUTED_DIR)/shift.log \
+		--drc $(THIRD_REPORTS)/6_0_eco_repair_drc.rpt --route-log $(THIRD_LOGS)/6_0_eco.log \
+		--timing $(THIRD_LOGS)/6_final_{func,shift}_{slow,fast}.log
+
+# The final netlist against the patched RTL and its synthesis
+third-equiv: third
+	$(THIRD_CHECKS) equiv
+
+# Clocks, hold cells, scan shift through the new chain lengths and the floorplan targets
+third-checks: third
+	$(THIRD_CHECKS) check-clocks check-hold-cells scan-shift
+	$(FLOORPLAN_CHECK) --def $(THIRD_CHECKS_DIR)/layout/6_final/needlefish_na.def --added-flops $(THIRD_ADDED_FLOPS)
+
+# Testbench, coverage and mutants of the patched RTL by the sign-off command
+third-function: third-sources
+	signoff run $(THIRD_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Hold ends and transitions of a revision against the second stepping's limits, by class
 EXPOSURE_DIR = $(BUILD_DIR)/exposure/$(REVISION)

@@ -126,6 +126,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--fastroute", required=True)
+    parser.add_argument("--added-flops", type=int, default=0,
+                        help="scan flops that an ECO stitched into the nearest chains after the flow")
     args = parser.parse_args()
 
     settings = {}
@@ -308,7 +310,10 @@ def main():
         lengths.append(length)
     scan_flops = {name for name, (master, _, _, _) in components.items() if master in SCAN_CELLS}
     check(not problems, f"16 chains from scan_in to scan_out ({'; '.join(problems[:3]) or 'all'})")
-    check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)} differ by at most 1")
+    print("chain lengths: " + " ".join(str(length) for length in lengths))
+    spread = 1 + args.added_flops
+    check(max(lengths) - min(lengths) <= spread,
+          f"chain lengths {min(lengths)} to {max(lengths)} differ by at most {spread}")
     check(on_chain == scan_flops, f"{len(on_chain)} of {len(scan_flops)} scan flops on chains")
 
     print(f"{len(failures)} failed")
