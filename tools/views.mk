@@ -5,18 +5,20 @@ PROJECT_DIR ?= $(abspath $(VIEWS_TOOLS)..)
 BUILD_DIR ?= $(PROJECT_DIR)/build/needlefish_na
 SHELL = /bin/bash
 
-# Revision whose results and constraints are handed off: base, eco or compact
+# Revision whose results and constraints are handed off: base, eco, compact or third
 REVISION ?= base
 VIEWS_RESULTS_base = $(BUILD_DIR)/layout/results/ihp-sg13g2/needlefish_na/base
 VIEWS_RESULTS_eco = $(ECO_RESULTS)
 VIEWS_RESULTS_compact = $(BUILD_DIR)/layout/results/ihp-sg13g2/needlefish_na/compact
+VIEWS_RESULTS_third = $(THIRD_RESULTS)
 VIEWS_SDC_base = $(PROJECT_DIR)/flow/sdc
 VIEWS_SDC_eco = $(PROJECT_DIR)/eco/sdc
 VIEWS_SDC_compact = $(PROJECT_DIR)/flow/compact/sdc
+VIEWS_SDC_third = $(PROJECT_DIR)/eco/sdc
 VIEWS_RESULTS = $(VIEWS_RESULTS_$(REVISION))
 VIEWS_SDC = $(VIEWS_SDC_$(REVISION))
 ifeq ($(VIEWS_RESULTS),)
-$(error REVISION must be base, eco or compact, not '$(REVISION)')
+$(error REVISION must be base, eco, compact or third, not '$(REVISION)')
 endif
 
 VIEWS_DIR = $(BUILD_DIR)/views/$(REVISION)
