@@ -96,13 +96,14 @@ check-routed-self: check-routed
 		echo "check-routed-self: the gate failed the bad layout, as it must"; \
 	fi
 
-# CI runs the base and second stepping beside the compact derivative, each in order on its own, after
-# the lock and the synthesis that they share. Each layout runs at its pinned thread count.
-CI_BASE = function unit xcheck placed-report check-floorplan check-floorplan-self early \
+# CI runs the base, second and third steppings beside the compact derivative, each in order on its
+# own, after the lock and the synthesis that they share. The RTL checks follow the derivative, which
+# ends first. Each layout runs at its pinned thread count.
+CI_BASE = placed-report check-floorplan check-floorplan-self early \
 	final layout-report check-routed check-routed-self scan-shift equiv check-clocks check-hold-cells \
 	eco-limits eco-limits-self eco eco-report eco-routed eco-equiv eco-checks \
-	third third-report third-early third-routed third-equiv
-CI_COMPACT = compact-early compact compact-routed compact-checks
+	third-patch-self third third-report third-early third-routed third-equiv
+CI_COMPACT = compact-early compact compact-routed compact-checks function unit xcheck
 
 .PHONY: ci-base ci-compact
 ci: lock
@@ -194,7 +195,18 @@ THIRD_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/third
 THIRD_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/third
 THIRD_ROUTED_DIR = $(THIRD_CHECKS_DIR)/routed
 
-.PHONY: third-early third-routed third-equiv third-checks third-function
+.PHONY: third-early third-routed third-equiv third-checks third-function third-patch-self
+
+# Show the patch script stopping where the change alters registers that it does not name
+third-patch-self: eco third-synth
+	if python3 scripts/eco_patch.py --old $(ECO_RESULTS)/6_final.v --new $(THIRD_SYNTH_NETLIST) \
+		--liberty $(THIRD_LIBERTY) --tcl $(THIRD_DIR)/bad_patch.tcl --expect 'u_config.rsp_data[*]' \
+		> $(THIRD_DIR)/bad_patch.log 2>&1; then \
+		echo "third-patch-self: the script passed a change with unnamed registers"; exit 1; \
+	else \
+		grep -m 2 'not expected' $(THIRD_DIR)/bad_patch.log; \
+		echo "third-patch-self: the script stopped on the unnamed registers, as it must"; \
+	fi
 
 # Constraints and taps on the patched layout before it is routed again
 third-early: third
@@ -239,13 +251,15 @@ exposure:
 			| grep '^Exposure\|^[a-z]* [a-z]*: ' || exit 1; \
 	done; done
 
-# Whole sign-off of both revisions: each layout to GDS, the project's checks, then the command
+# Whole sign-off of every revision: each layout to GDS, the project's checks, then the command
 signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells xcheck scan-shift equiv \
-		eco-limits eco eco-report eco-routed eco-equiv eco-checks
+		eco-limits eco eco-report eco-routed eco-equiv eco-checks \
+		third third-report third-routed third-equiv third-checks
 	$(MAKE) --no-print-directory compact compact-routed compact-checks
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF_CONFIG)
 	signoff run $(COMPACT_SIGNOFF_CONFIG)
+	signoff run $(THIRD_SIGNOFF_CONFIG)
 
 clean:
 	rm -rf $(BUILD_DIR)
