@@ -66,3 +66,26 @@ needlefish_na_eco,setup_slack_ns,0.112959
 needlefish_na_eco,synth_cells,93648
 needlefish_na_eco,timed_endpoints,54137
 needlefish_na_eco,wire_length_um,6.96781e+06
+needlefish_na_third,bench_cycles,9601
+needlefish_na_third,bench_drain_data_edge,3
+needlefish_na_third,bench_first_word_edge,7
+needlefish_na_third,bench_landing_words_per_cycle,4
+needlefish_na_third,bench_landing_words_per_cycle_random,3.5212
+needlefish_na_third,bench_oneword_short_words_per_cycle,4
+needlefish_na_third,bench_oneword_words_per_cycle,4
+needlefish_na_third,bench_oneword_words_per_cycle_bank,1
+needlefish_na_third,bench_window_cycles,4683
+needlefish_na_third,cell_area_um2,1.69401e+06
+needlefish_na_third,cells_changed,179
+needlefish_na_third,core_area_um2,5.39526e+06
+needlefish_na_third,die_area_um2,5.63869e+06
+needlefish_na_third,excepted_endpoints,2158
+needlefish_na_third,exceptions,8
+needlefish_na_third,hold_slack_ns,0.029794
+needlefish_na_third,max_delays_ns,8
+needlefish_na_third,period_ns,8
+needlefish_na_third,power_mw,38.421
+needlefish_na_third,setup_slack_ns,0.115304
+needlefish_na_third,synth_cells,93560
+needlefish_na_third,timed_endpoints,54233
+needlefish_na_third,wire_length_um,6.9998e+06
