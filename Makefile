@@ -195,7 +195,7 @@ THIRD_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/third
 THIRD_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/third
 THIRD_ROUTED_DIR = $(THIRD_CHECKS_DIR)/routed
 
-.PHONY: third-early third-routed third-equiv third-checks third-function third-patch-self
+.PHONY: third-early third-routed third-equiv third-checks third-function third-patch-self loop-report
 
 # Show the patch script stopping where the change alters registers that it does not name
 third-patch-self: eco third-synth
@@ -250,6 +250,15 @@ exposure:
 			openroad -no_init -exit -threads 4 -log $(EXPOSURE_DIR)/$${mode}_$$corner.log scripts/eco_exposure.tcl \
 			| grep '^Exposure\|^[a-z]* [a-z]*: ' || exit 1; \
 	done; done
+
+# Setup slack of the landing units' read-modify-write loop of a revision, at the slow corner
+LOOP_DIR = $(BUILD_DIR)/loop/$(REVISION)
+loop-report:
+	set -o pipefail && mkdir -p $(LOOP_DIR) && \
+	EXTRACT_DEF=$(VIEWS_RESULTS)/6_final.def EXTRACT_DIR=$(LOOP_DIR)/spef \
+		openroad -no_init -exit -threads 4 -log $(LOOP_DIR)/extract.log scripts/extract_corners.tcl > /dev/null && \
+	LOOP_DEF=$(VIEWS_RESULTS)/6_final.def LOOP_SPEF=$(LOOP_DIR)/spef/slow.spef LOOP_SDC=$(VIEWS_SDC)/func.sdc \
+		openroad -no_init -exit -threads 4 -log $(LOOP_DIR)/loop.log scripts/report_loop.tcl | grep '^Loop:'
 
 # Whole sign-off of every revision: each layout to GDS, the project's checks, then the command
 signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells xcheck scan-shift equiv \
