@@ -70,6 +70,19 @@ The renewed base run and the ECO's whole run were made at commit ``fb0fc74``.
 (``needlefish_na`` and ``needlefish_na_eco``), written by ``signoff run ...
 --record``.
 
+The third stepping's runs (``third.rst``), a functional ECO on the second
+stepping's routed layout with the second stepping's constraints. Its rows are
+the flow's own report at each corner alone, and the sign-off command's whole
+run on the layout of run 3:
+
+===============================  ==========  ========  ========  =========  =====  ==========  =====================
+Run                              Stage       WNS (ns)  TNS (ns)  Hold (ns)  DRC    Area (mm2)  Cells changed, moved
+===============================  ==========  ========  ========  =========  =====  ==========  =====================
+1. One new flop in each chain    ECO         +0.036    0         +0.008     0      n/a         191, 0
+3. Twin leaf buffers             ECO         +0.036    0         +0.007     0      1.694       179, 1
+3. Twin leaf buffers             signed off  +0.115    0         +0.030     pass   1.694       179, 1
+===============================  ==========  ========  ========  =========  =====  ==========  =====================
+
 Records: ``sizing.rst`` (queue depth), ``placement.rst`` (floorplan and
 placement), ``cts_route.rst`` (clock tree, reset tree and routing),
 ``signoff_first.rst`` (the first sign-off runs and their fixes),
@@ -79,4 +92,5 @@ placement), ``cts_route.rst`` (clock tree, reset tree and routing),
 ECO plan), ``eco.rst`` (the ECO runs), ``timing_base.rst`` and
 ``timing_eco.rst`` (timing summaries of both revisions, generated from their
 whole runs), ``release.rst`` (the release runs of both configurations), ``compact.rst``
-(the compact derivative's floorplan and runs).
+(the compact derivative's floorplan and runs), ``third.rst`` and
+``timing_third.rst`` (the third stepping's runs and timing summary).

@@ -88,3 +88,30 @@ of ``runs/signoff.csv`` (24, 25 and 24 figures), in 6,031 s with exit status
 ``compact.rst``. The lock check was not applicable in that clone, which has
 no locked limits beside it to compare against; ``signoff lock`` passes in the
 working repository.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the third stepping. Its release run, ``signoff run
+signoff/needlefish_na_third.toml --release --out
+build/signoff/needlefish_na_third_release``, judged the layout of run 3 of
+``third.rst`` at commit ``0a6f56b``, which holds the record that the whole
+run had written to ``runs/signoff.csv`` just before, in 26 minutes.
+
+===========================  ===========  ============  ==============================================
+Configuration                Commit       Verdict       Checks
+===========================  ===========  ============  ==============================================
+``needlefish_na_third``      ``0a6f56b``  PASS          31 passed; not applicable: rebuilt, levels,
+                                                        faults
+===========================  ===========  ============  ==============================================
+
+The record check passed (25 figures within 2% of ``runs/signoff.csv``). The
+closing lines::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS needlefish_na_third: 31 passed; not applicable: rebuilt, levels, faults
+
+The third stepping has no row in ``signoff/pending``: it has no global route
+of its own, since the ECO routes only the nets that it touches.
