@@ -15,24 +15,29 @@ place, connect and time the block in the chip.
 Revisions
 ---------
 
-The block comes in two revisions with the same outline, pins, SRAMs and clock
-tree. The second stepping is an ECO on the routed base with no RTL change,
-which changes only buffers and cell sizes.
+The block comes in three revisions with the same outline, pins and SRAMs. The
+second stepping is an ECO on the routed base with no RTL change, which changes
+only buffers and cell sizes. The third stepping is a functional ECO on the
+second stepping that adds the SATURATED status register and the register-set
+revision field of the interface page, with the same ports and constraints;
+its clock tree gains 16 sinks and 7 leaf buffers. The compact derivative is
+the base's RTL in a smaller outline, described in the specification.
 
 =============================  ================  ==============
 Revision                       Hold uncertainty  Max transition
 =============================  ================  ==============
 ``base``                       0.04 ns           1.2 ns
 ``eco`` (second stepping)      0.06 ns           0.8 ns
+``third`` (third stepping)     0.06 ns           0.8 ns
 =============================  ================  ==============
 
-Both have 0.24 ns of setup uncertainty, 5% OCV on cells and nets and the same
+All three have 0.24 ns of setup uncertainty, 5% OCV on cells and nets and the same
 port budgets, so a top built for one takes the other.
 
 Hand-off views
 --------------
 
-``make views REVISION=base`` or ``make views REVISION=eco`` writes the views
+``make views REVISION=base`` (or ``eco``, ``third`` or ``compact``) writes the views
 of one revision to ``build/needlefish_na/views/REVISION/``, reads each one
 back, and lists every file with its size and SHA-256 in ``views.txt`` under
 the commit. It fails if any read-back fails, and ``make views-self`` shows
@@ -265,8 +270,15 @@ revisions agree, and hold differs by the 0.02 ns of added uncertainty
 (+0.050 ns in the base and +0.030 ns in the second stepping at the fast
 corner).
 
+The third stepping keeps the second stepping's constraints. Its ECO adds 16
+scan flops, 134 gates, 15 repair buffers and 7 clock leaf buffers, resizes 7
+cells and moves 1, so its port timing agrees with the second stepping's
+within the sign-off's rounding (port skew 0.224 ns in both). Software can
+tell it apart by ``STATE[19:16]``, which reads 1.
+
 Each revision's sign-off figures are in its own summary, "needlefish_na
-timing, base revision" and "needlefish_na_eco timing, eco revision". Each gives slack by
+timing, base revision", "needlefish_na_eco timing, eco revision" and
+"needlefish_na_third timing, third stepping revision". Each gives slack by
 mode and corner, the worst paths, the pins nearest their transition and
 capacitance limits, clock insertion and port skew, hold cells, IR drop and
 the commit. Take a revision's figures from its own summary, since the two
