@@ -500,15 +500,19 @@ The ECO then:
 
 - places each new cell at the centre of the routed nets that feed it and
   legalizes it into free sites with every other cell locked, so no start cell
-  moves;
+  moves (a cell that the later repair widens may move);
 - removes the cells of the response multiplexer that the change leaves
   without loads;
 - clocks each new flop from the nearest leaf of the free-running clock tree
-  that has fewer than 8 sinks, and connects its reset to the nearest leaf of
-  the reset tree with fewer than 8 loads, with every tree cell in its place;
-- stitches each new flop into a chain ahead of the nearest scan flop, one new
-  flop in each of the 16 chains, so that no chain changes its end and the
-  chain lengths (773 or 774) still differ by at most one;
+  that has fewer than 8 sinks within 40 um. Where none has, it adds a leaf
+  buffer beside the flop, a twin of the nearest leaf's buffer on that leaf's
+  parent net, so that the new flop's clock arrives with its neighbours'.
+  Every existing tree cell stays in its place;
+- connects each new flop's reset and scan enable to the nearest net of the
+  reset tree or scan-enable tree with fewer than 8 loads;
+- stitches each new flop into the chain of the nearest scan flop, ahead of
+  it, so that no chain changes its end. The eight ``saturated`` flops share
+  one chain, and the chains hold 772 to 782 flops;
 - routes the touched nets by incremental global and detailed routing, extracts
   the wires, mends transitions, hold and setup by buffering and sizing, and
   routes again what the repair changed.
