@@ -265,7 +265,11 @@ configuration port and the landing unit in the simulator. The interface and
 the plan were then changed as the fix column says, and the test patch was
 written from the changed interface by an author who did not write the RTL
 patch. ``+test=saturated`` is the third stepping's bench run. The ECO log is
-the flow log of ``make third``.
+the flow log of ``make third``. Two details of the physical plan changed
+after the review, on the evidence of the ECO's runs (see the run record of
+the third stepping): new flops go into the nearest chain rather than one into
+each chain, and a flop with no clock leaf with room within 40 um gets a twin
+leaf buffer. These two changes were not reviewed again.
 
 .. list-table::
    :header-rows: 1
