@@ -401,6 +401,9 @@ foreach item $tree_pins {
     if {$best eq ""} {
         utl::error FLW 953 "No $kind net with room for [$inst getName]"
     }
+    if {$kind eq "clock" && $best_distance > $reach} {
+        utl::error FLW 958 "[$inst getName] has no clock leaf with room within the reach, and no twin"
+    }
     tree_connect [$inst findITerm $pin] $best
     puts [format "ECO: %s/%s on %s (%d loads, %.1f um from its nearest pin)" [$inst getName] $pin [$best getName] \
         [pin_loads $best] [expr {double($best_distance) / $dbu}]]
@@ -408,7 +411,7 @@ foreach item $tree_pins {
 puts "ECO: $tree_cells clock tree cells added"
 
 # Stitch each new flop into the chain of the nearest scan flop, ahead of it, so that no chain
-# changes its end
+# changes its end. The reset synchronizer's stages take no new neighbour.
 set chain_of [dict create]
 foreach item $eco_chain_of {
     dict set chain_of {*}$item
@@ -420,6 +423,7 @@ foreach item $tree_pins {
     set place [centre $inst]
     set best ""
     dict for {name chain} $chain_of {
+        if {[string match u_reset_sync.* $name]} continue
         set other [find_inst $name]
         set d [distance [centre $other] $place]
         if {$best eq "" || $d < $best_distance} {
