@@ -351,8 +351,9 @@ leaf buffer. These two changes were not reviewed again.
        found by simulating both netlists on the same random values. The
        overflow test reused the routed saturation logic: the patch adds 134
        gates in all, 16 flops, and no copy of the adders.
-     - ECO log: cells added, and the slack into the ``clamp`` flops (over
-       1.2 ns at the slow corner); sign-off timing.
+     - ECO log: cells added, and the slack into the ``clamp`` flops
+       (+1.18 ns or more at the slow corner); ``make loop-report``;
+       sign-off timing.
    * - T9
      - The cross-die wire of about 2 mm cannot meet the 0.8 ns transition
        limit unbuffered, against "no logic on the way".
@@ -392,3 +393,94 @@ leaf buffer. These two changes were not reviewed again.
      - minor (text)
      - The interface tells software to read ``STATE[19:16]`` first.
      - ``+test=saturated`` (STATE reads 0x00010A00 at rest).
+
+Review of the changed third-stepping layout plan
+------------------------------------------------
+
+The two layout details that changed after the review above (nearest-chain
+stitching and twin leaf buffers) were reviewed in turn, from the requirements,
+the changed plan and the run record, by a reviewer who had no part in them.
+No tool was run for this review; its delay figures are estimates from the
+cell tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - U1
+     - A twin leaf buffer that drives one flop, where its model drives eight,
+       clocks that flop up to 0.05 ns (slow) and 0.02 ns (fast) early.
+     - holds
+     - The plan says "within the tree's skew" instead of "with its
+       neighbours'".
+     - Slack of the new paths in the ECO log; sign-off slack.
+   * - U2
+     - The twins load their parent nets and the touched tree nets are routed
+       again, so existing sinks arrive later (mean insertion 2.204 to
+       2.206 ns), which no report lists sink by sink.
+     - minor
+     - The plan and the run record say so.
+     - Sign-off clocks and slack; not reported sink by sink.
+   * - U3
+     - Where the nearest leaf's parent net is full, the script fell back
+       silently to the nearest leaf with room at any distance.
+     - moderate (latent)
+     - The script stops if a clock pin ends farther than the 40 um reach.
+       The layout was built again with the check and its DEF is unchanged.
+     - ``make third`` (stop FLW-958, not reached).
+   * - U4
+     - Reset connections have no reach bound (4 to 255 um in the final
+       run), and the worst shift-mode recovery path went from +0.439 to
+       +0.419 ns.
+     - minor
+     - Recorded in the run record. Not changed, since the measured slack
+       covers it and a change would need the layout signed off again.
+     - Sign-off slack (shift mode).
+   * - U5
+     - ``scan_en`` is constant in both modes, so its new connections are
+       never timed.
+     - minor
+     - Recorded; they are held to transition, capacitance and fanout.
+     - Sign-off electrical.
+   * - U6
+     - Fanout of every touched tree net.
+     - holds
+     - None needed.
+     - Sign-off electrical (worst fanout 8).
+   * - U7
+     - Scan-shift hold on the new links, and test time with a chain of 782.
+     - holds
+     - None needed. The longest chain costs 9 more shift cycles a pattern.
+     - ECO log (new links +0.11 ns or more); scan shift.
+   * - U8
+     - The floorplan check allows a spread of 17, and the integration notes
+       gave only the base's chain lengths, so a tester could unload chain 6
+       nine bits short.
+     - moderate (text)
+     - The integration notes give the third stepping's lengths chain by
+       chain. The check's bound is listed as a weakness.
+     - ``make third-checks`` prints the lengths.
+   * - U9
+     - Nothing kept a new flop from being stitched next to the
+       synchronizer's stages.
+     - minor (latent)
+     - The script skips the synchronizer's stages as stitching neighbours.
+       Not reached in the final run.
+     - ``make third-checks`` (chain 0 and the last flops).
+   * - U10
+     - Which start cells can move.
+     - holds
+     - None needed: only a resized cell can move.
+     - Sign-off goal ``cells_moved``.
+   * - U11
+     - The configuration's comment said the new flops hang on existing
+       leaves, the review table gave the clamp slack as over 1.2 ns, and the
+       plan's loop sentence and "incremental" routing were incomplete.
+     - minor (text)
+     - Each text corrected to the run record.
+     - Run record of the third stepping.

@@ -219,8 +219,12 @@ that ``rst_n`` drives the register resets directly, and ``scan_en`` high
 selects the scan path of every register and opens every clock gate. Sixteen
 chains run from ``scan_in[c]`` to ``scan_out[c]``, each with a sg13g2_buf_4
 at either end. The base layout's placement log gives 12,366 flops, 773 on
-chains 0 to 13 and 772 on chains 14 and 15. The SRAMs are on no chain, and
-chain 0 starts with the synchronizer's first stage, which never ends a chain.
+chains 0 to 13 and 772 on chains 14 and 15, and the second stepping keeps
+these chains. The third stepping's 12,382 flops lie 774, 774, 773, 773, 774,
+773, 782, 773, 773, 774, 774, 773, 773, 775, 772 and 772 on chains 0 to 15,
+so set each chain's shift count from the revision you test. The SRAMs are on
+no chain, and chain 0 starts with the synchronizer's first stage, which never
+ends a chain.
 Hold ``rst_n`` steady around shift edges, because its removal check is
 dropped in the shift mode.
 

@@ -479,9 +479,11 @@ Logic and pipeline
   constant revision 1 at ``STATE[19:16]``. The response register is loaded at
   R as before, so the read returns clamps written up to R-2.
 - The overflow test ends in the unit's own flop, so the one-cycle
-  read-modify-write loop gains only the load of the test's gates, and the
-  cross-die wire runs from flop to flop with a whole cycle (about 2 mm of
-  buffered wire, under 2 ns). No timing exception is added.
+  read-modify-write loop gains only the load of the test's gates (the
+  rerouting of the nets that the test reuses moves the loop's slack by a few
+  tens of picoseconds either way), and the cross-die wire runs from flop to
+  flop with a whole cycle (about 2 mm of buffered wire, under 2 ns). No
+  timing exception is added.
 - Added state: 8 ``clamp`` flops and 8 ``saturated`` flops, all with the
   synchronized reset and all scan flops, on the free-running clock.
 
@@ -506,14 +508,16 @@ The ECO then:
 - clocks each new flop from the nearest leaf of the free-running clock tree
   that has fewer than 8 sinks within 40 um. Where none has, it adds a leaf
   buffer beside the flop, a twin of the nearest leaf's buffer on that leaf's
-  parent net, so that the new flop's clock arrives with its neighbours'.
+  parent net, so that the new flop's clock arrives within the tree's skew of
+  its neighbours'. It stops if a flop ends farther than 40 um from its leaf.
   Every existing tree cell stays in its place;
 - connects each new flop's reset and scan enable to the nearest net of the
   reset tree or scan-enable tree with fewer than 8 loads;
 - stitches each new flop into the chain of the nearest scan flop, ahead of
   it, so that no chain changes its end. The eight ``saturated`` flops share
   one chain, and the chains hold 772 to 782 flops;
-- routes the touched nets by incremental global and detailed routing, extracts
+- routes the touched nets again from nothing, tree nets among them, by
+  incremental global and detailed routing that keeps the other wires, extracts
   the wires, mends transitions, hold and setup by buffering and sizing, and
   routes again what the repair changed.
 

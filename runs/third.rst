@@ -115,7 +115,17 @@ Clock, reset and scan
   fanout limit, and on one existing leaf (``clknet_leaf_65_clk_band_133847``,
   then 3 sinks). No existing tree cell moved or changed. Clock insertion at
   the slow corner is 2.085 to 2.444 ns (``make third-checks``).
-- Resets: the nearest net of the reset tree with fewer than 8 loads.
+- Clock arrival at the existing sinks: the mean insertion delay at the slow
+  corner rose from 2.204 ns (second stepping) to 2.206 ns, since each twin
+  buffer loads its parent net and the touched tree nets were routed again.
+  No report compares the arrival sink by sink.
+- Resets: the nearest net of the reset tree with fewer than 8 loads, 4 to
+  255 um from that net's nearest pin; scan enables 7 to 46 um; clock pins 0
+  to 40 um. The reset connections have no bound of their own. The worst
+  shift-mode path, a recovery check from ``rst_n``, went from +0.439 ns
+  (second stepping, ``g_landing[7].u_landing.read_valid``) to +0.419 ns
+  (``g_landing[1].u_landing.drn_rvalid``) at the slow corner, and the
+  typical and fast corners lost 0.044 and 0.053 ns on the same kind of path.
 - Hold cells: 701, 0.494% of the cell area (``make third-checks``).
 - Scan chains after the ECO (scan_in 0 to 15): 774, 774, 773, 773, 774, 773,
   782, 773, 773, 774, 774, 773, 773, 775, 772 and 772. Chain 6 took the eight
@@ -163,4 +173,11 @@ Not checked
   own simulation.
 - The new clock leaf buffers were placed by legalization beside their flops;
   their arrival against the twin leaves was read only through the sign-off's
-  clock checks and slack, not reported leaf by leaf.
+  clock checks and slack, not reported leaf by leaf. A twin that drives one
+  flop where its model drives eight arrives earlier; an estimate from the
+  cell tables gives up to 0.05 ns at the slow corner and 0.02 ns at the fast
+  corner, which the measured slack of the new paths covers.
+- The floorplan check holds the third stepping's chains to a spread of 17
+  (one plus the 16 new flops), not to the lengths above.
+- ``scan_en`` is constant in both modes, so its new connections are judged
+  only for transition, capacitance and fanout.

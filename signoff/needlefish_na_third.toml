@@ -30,8 +30,9 @@ sdc = ["eco/sdc/shift.sdc"]
 # The ECO starts from the second stepping's routed layout. It keeps the pins, their order and the
 # outline. It cannot keep the logic or the netlist, since it adds the status register and its
 # clamp flags and changes the response multiplexer; nor the clock tree, since the 16 new flops
-# become sinks of existing leaves; nor the placement, since the cells that the change leaves
-# without loads are removed and legalization moves new cells only.
+# become sinks of the tree, 15 of them on 7 leaf buffers that it adds on existing parent nets;
+# nor the placement, since it removes the cells that the change leaves without loads, and a cell
+# that the repair resizes may move in legalization.
 [frozen]
 start = "$start/6_final.def"
 keep = ["pins", "pin_order", "outline"]
