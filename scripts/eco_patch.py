@@ -212,7 +212,6 @@ def main():
     cells = []
     pins_out = []
     made = {}
-    anchors = {}
     reused = set()
 
     def trusted(value):
@@ -374,9 +373,11 @@ def main():
           f"{len(sweep)} cells in the old cones")
 
     def word(value):
-        if isinstance(value, (list, tuple, set)):
-            return "{" + " ".join(word(v) for v in sorted(value) if True) + "}" if isinstance(value, set) \
-                else "{" + " ".join(word(v) for v in value) + "}"
+        """A Tcl word: a braced string, or a braced list of words."""
+        if isinstance(value, set):
+            value = sorted(value)
+        if isinstance(value, (list, tuple)):
+            return "{" + " ".join(word(item) for item in value) + "}"
         return "{" + str(value) + "}"
 
     with open(args.tcl, "w") as out:
