@@ -8,7 +8,7 @@ rtl=${RTL_DIR:-$repo/rtl}
 build=${BUILD_DIR:-build/tests/landing}
 sizes=${QUEUE_SIZES:-"8 32 48"}
 seed=${SEED:-1}
-kit_sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit_sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 passed=0
 failed=0
