@@ -115,3 +115,15 @@ closing lines::
 
 The third stepping has no row in ``signoff/pending``: it has no global route
 of its own, since the ECO routes only the nets that it touches.
+
+``make signoff`` on a fresh clone at commit ``0a6f56b`` then built the base,
+the second stepping, the derivative and the third stepping from the RTL to
+GDS, ran the project's checks on each, and ran all four configurations:
+``SIGNOFF PASS`` for ``needlefish_na`` (29 passed), ``needlefish_na_eco``
+(30), ``needlefish_na_compact`` (29) and ``needlefish_na_third`` (30), each
+with its record check within 2% of ``runs/signoff.csv`` (24, 25, 24 and 25
+figures), in 8,400 s with exit status 0. The four final DEFs it built have
+the SHA-256 ``d419f080...`` (base), ``860139b3...`` (second stepping),
+``85e69b5f...`` (derivative) and ``dddff8c3...`` (third stepping), the first
+three as recorded for releases 1.0 and 1.1. The lock check was not
+applicable in that clone, as before.
