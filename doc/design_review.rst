@@ -484,3 +484,117 @@ cell tables.
      - minor (text)
      - Each text corrected to the run record.
      - Run record of the third stepping.
+
+Review of the fourth and fifth steppings
+----------------------------------------
+
+The plan of the fourth and fifth steppings (the interface page's "Fourth and
+fifth steppings" section and the specification's section of that name, in
+their first form: the spare-cell mix, sizes, places and connections, how the
+fix maps onto them and how the masks are held) was reviewed against the
+requirements before the spare cells were placed, by a reviewer who had no part
+in it and did not see the fix's patch or scripts. The reviewer measured the
+third stepping's routed layout (the fourth stepping's start), compared the
+second and third steppings' final DEFs, and simulated the planned
+configuration-port change on a copy of the third stepping's RTL. The plan was
+then changed as the fix column says. The ECO logs are the flow logs of ``make
+fourth`` and ``make fifth``; the run record of the fourth and fifth steppings
+gives their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - 11 of the 17 existing nets that the fix taps (the eight ``saturated``
+       outputs, the index-4 select, ``cfg_word[1]`` and the status gate's
+       enable) have wire on Metal4, one also on Metal5 and Via4, and no net
+       of the same function avoids it. Routing them again from nothing
+       changes the masks that the fifth stepping holds.
+     - high
+     - A net that only gains pins keeps its wire, and the router goes on
+       from it to the new pins. Blockages on Via3 and Metal4 everywhere but
+       on those nets' own shapes keep it from tapping their upper wire, and
+       the script stops if any of their shapes above Metal3 changes. Only
+       nets that lose a pin are routed again, and they must lie on Metal3 and
+       below.
+     - ``make fifth-masks`` (Via3 and up unchanged); sign-off ``frozen``
+       (layers).
+   * - V2
+     - Between the second and third steppings, 109 nets with unchanged pins
+       got new wires, 51 of them on Metal4 to Via4: the incremental router
+       moves neighbours of the nets that it routes.
+     - high
+     - Every other wire is copied into special wiring, which the routers do
+       not move, and set aside for the fix's route, then given back.
+     - ``make fifth-masks``; sign-off ``frozen``.
+   * - V3
+     - The fix cuts the tie branches of the spares that it takes; a tie net
+       with wire on Metal4 would change that mask.
+     - medium
+     - A first attempt routed the tie nets on Metal2 and Metal3 only, with
+       every other wire held or with the others making way, and did not
+       close (walled-in pins, then thousands of violations). The fourth
+       stepping counts its tie nets on Metal3 and below, and the fix counts a
+       spare as free only if every tie net of its inputs lies there.
+     - ECO log of ``make fourth`` (tie nets on Metal3 and below); ECO log of
+       ``make fifth`` (FLW-978 stops on a lost pin above Metal3).
+   * - V4
+     - One nor4 of the OR of SATURATED in each of two islands 215 um apart
+       gives a 1.03 ns transition at the slow corner, over the 0.8 ns limit.
+     - medium
+     - The OR is nor4, nor3 and an inverter into a nand3, and it shares one
+       island with the hold multiplexer and the flop (a group of the fix).
+     - ECO log of ``make fifth`` (new paths); sign-off ``electrical``.
+   * - V5
+     - One hot island "at the status index and response registers" cannot
+       be at both, which lie 321 to 420 um apart, and ``rsp_valid``'s flop
+       lies 1,294 um from the east edge.
+     - low
+     - Three configuration-port islands (status request, response
+       registers, ERRORS and SATURATED) and one beside the ``rsp_valid`` pin.
+     - ECO log of ``make fourth`` (island points).
+   * - V6
+     - The reach depends on the grid's origin (120 um in gives a largest
+       reach of 450 um and 26 cells beyond 300 um), and dropped grid points
+       leave holes beside the SRAMs.
+     - low
+     - The origin is stated. Dropped points stay dropped; the reach is
+       reported.
+     - Spare-cell map (``make views REVISION=fourth``), reach table.
+   * - V7
+     - The island areas are 359 and 423 um2 (kit LEF), and a 240 um grid
+       gives about 1.4% to 1.8%, not 1.3%.
+     - low
+     - Figures corrected; the target stays 1% to 2%.
+     - ECO log of ``make fourth`` (spare area).
+   * - V8
+     - The fix changes the connections of four existing cells, not one.
+     - low
+     - Text corrected. The final mapping moves the D pins of four response
+       registers and rewires no other existing cell.
+     - ECO log of ``make fifth``.
+   * - V9
+     - Nearest-chain stitching of the spare flops gives a chain spread of 14
+       to 21, and the plan stated no bound.
+     - low
+     - The floorplan check takes the number of flops stitched after the
+       flow, as in the third stepping, so its bound is loose; the chain
+       lengths are listed in the run record.
+     - ``make fourth-checks`` (chain lengths, scan shift).
+   * - V10
+     - Checked and holding: the fifth stepping's function at the stated
+       edges (simulated), the gate mapping of bits 10, 16, 17 and 20, no
+       floating input, fanout of the tapped nets, tie-cell fanout, antenna
+       protection of Metal2 and Metal3 routes, distance from the listed
+       global-route overflow, room for every hot island and the budget base
+       of 109,221 cells.
+     - holds
+     - None needed.
+     - ``+test=fifth``; ``make fifth-equiv``; sign-off run of the fifth
+       stepping.

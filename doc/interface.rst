@@ -428,3 +428,96 @@ after the reset.
 
 Software should read ``STATE[19:16]`` before it reads index 5, because in
 revision 0 index 5 reads 0 whether or not a counter clamped.
+
+Fourth and fifth steppings
+--------------------------
+
+The fourth stepping is the third stepping's function (register-set revision
+1) on a new layout that carries spare cells. Everything in "Third stepping"
+holds for it as written.
+
+The fifth stepping (register-set revision 2) is a fix of the fourth stepping
+made in metal only. It adds two bits to the configuration port's registers.
+Everything else on this page holds for it unchanged: ports, clocks, modes, the
+other registers and bits, the latencies, throughput and the SATURATED
+register of "Third stepping". In the base, the second stepping and the compact
+derivative (revision 0), and in the third and fourth steppings (revision 1),
+the text above holds as written: ``STATE[20]`` and ERRORS bit 10 read 0, and a
+STATUS word with index 6 or 7 sets no error bit.
+
+=====  ==========  ==========================================================
+Index  Name        Value in the fifth stepping
+=====  ==========  ==========================================================
+1      ERRORS      As above, and bit 10 set by a STATUS word with index 6 or
+                   7 (see "Reserved index"). ``[31:11]`` read 0.
+4      STATE       As above, and ``[19:16]`` the register-set revision: 2.
+                   ``[20]`` reads 1 when any bit of SATURATED is set as the
+                   configuration port takes the STATUS word (see "Saturation
+                   summary"). ``[31:21]`` read 0.
+5      SATURATED   As in "Third stepping"
+6-7    (reserved)  0
+=====  ==========  ==========================================================
+
+Software tells the revisions apart by ``STATE[19:16]``: 0, 1 or 2.
+
+Edges
+~~~~~
+
+Let A be the edge at which port 0 accepts a STATUS word, T the edge at which
+the configuration port takes it from port 0, and R the edge after which
+``rsp_valid`` is high with its response. The configuration port takes words
+from port 0 in the order port 0 accepted them, and takes no word while a
+status read is in progress or its response is not yet taken. For every STATUS
+word, T = R-2 and T is at least A+1, so R is at least A+3 as above. The
+response register is loaded at R.
+
+Saturation summary
+~~~~~~~~~~~~~~~~~~
+
+The response of a STATUS word with index 4 has bit 20 set exactly when the
+SATURATED register is not zero after edge T-1, that is as it stands when the
+word is taken. A clamping write at edge W (see "Reading and clearing" in
+"Third stepping") sets its SATURATED bit at W+1, so:
+
+- the bit is 1 if a clamp at W at most T-2 = R-4 set a SATURATED bit that no
+  clearing read of index 5 has cleared at or before T-1;
+- a clamp at W = T-1 = R-3 or later does not show in this response;
+- a clearing read of index 5 clears at its own R, before the next STATUS word
+  is taken, so a STATE read taken after it shows only clamps that the
+  clearing read did not return.
+
+Reading STATE never clears SATURATED, whether or not bit 11 of the STATUS
+word is set, and ``STATE[20]`` holds no state of its own that software can
+clear: it follows SATURATED. Reset clears it with SATURATED.
+
+In terms of the ports: a spike accepted at edge X writes no counter word
+before X+9, so a STATE response with R at most X+12 does not show a clamp that
+only that spike's operations can cause. With P as in "Reading and clearing",
+a STATUS word with index 4 that port 0 accepts at P-1 or later shows every
+clamp of the spikes counted there that no clearing read of index 5 returned.
+
+Reserved index
+~~~~~~~~~~~~~~
+
+A STATUS word whose index (bits 2:0) is 6 or 7 sets ERRORS bit 10 at its edge
+T. Its response is 0, as before, and it is counted as every STATUS word is:
+a reserved word that cuts a descriptor packet short also sets bit 8, and one
+that arrives on ports 1 to 15 is dropped there and sets only bit 9. Bit 11 of
+a reserved STATUS word clears nothing.
+
+Bit 10 is sticky and cleared like the other ERRORS bits:
+
+- A read of ERRORS returns bit 10 set when a reserved STATUS word was taken
+  after the last clearing read of ERRORS that returned the bit, or after
+  reset, and before the read's own STATUS word. Since words are taken in
+  port 0's order, that is every such word that port 0 accepted ahead of the
+  read.
+- A clearing read of ERRORS (bit 11 set) clears bit 10 at its R only if its
+  response returned it. A reserved word taken later is never lost: no word
+  is taken between a read's T and its R, so a reserved word cannot set the
+  bit at the edge that clears it.
+- A reserved word that port 0 accepts at the edge R of a clearing read of
+  ERRORS, or in any later cycle, sets the bit after that clear, and the next
+  read of ERRORS returns it.
+
+Reset clears bit 10 with the other ERRORS bits.

@@ -528,3 +528,184 @@ counted. The second stepping's constraints (0.06 ns hold uncertainty, 0.8 ns
 transition limit) apply in both modes. The final netlist is proved equal to
 the patched RTL by the sign-off configuration ``signoff/needlefish_na_third.toml``
 and by the project's own equivalence step.
+
+Fourth and fifth steppings
+--------------------------
+
+The fourth stepping is the third stepping's layout with spare cells designed
+in: the same function (register-set revision 1), a new mask set. The fifth
+stepping is a late fix on it (register-set revision 2, the interface page's
+"Fourth and fifth steppings") made with metal and via changes only, so that
+the base layers, every cell and its place, fill included, stay as they are.
+
+Spare-cell plan
+~~~~~~~~~~~~~~~
+
+Spares stand in islands. Every island holds the same logic mix, chosen so that
+a fix of a few gates finds each function it needs within one or two islands:
+
+==========================  =====  ============================================
+Cell                        Count  Use in a fix
+==========================  =====  ============================================
+sg13g2_inv_1                2      Inversion, freeing a polarity
+sg13g2_nand2_1, nor2_1      2, 2   Two-input functions, OR trees with NAND
+sg13g2_nand3_1, nor3_1      1, 1   Decodes of a register index
+sg13g2_and2_1, and3_1,      1 each Enables, events
+or2_1, nor4_1
+sg13g2_a21oi_1, o21ai_1     1, 1   Sticky bits, multiplexer terms
+sg13g2_a21o_1               2      A sticky bit (``q & keep | set``) or one more
+                                   term of a response multiplexer in one cell
+sg13g2_a22oi_1              1      Two-way select
+sg13g2_nor2b_1              1      Dropping a term (``x & !y``)
+sg13g2_mux2_1               1      A register's hold multiplexer
+sg13g2_xor2_1               1      Parity, a changed polarity
+sg13g2_buf_4                1      A long new wire, a slew repair
+sg13g2_dlygate4sd3_1        1      A hold repair on a new path
+sg13g2_antennanp            2      A diode on a long new wire
+sg13g2_sdfrbpq_1            1 or 2 A new register (two in the hot islands)
+sg13g2_tielo                7      Ties for every spare input, at most 8 loads
+                                   each (the cells' fanout limit)
+sg13g2_tiehi                1      A logic 1 for a fix, with no load
+==========================  =====  ============================================
+
+That is 33 cells and 359 um2 (cell outlines of the kit's LEF) in an island
+with one flop, and 34 cells and 423 um2 with two. There are two kinds of
+island:
+
+- Grid islands, one flop each, on a 240 um grid over the core, its first point
+  120 um in from the core's lower-left corner. A grid point that falls inside
+  an SRAM, or within 10 um of one, is left out, since spares there would be
+  legalized into the SRAM's channel.
+- Hot islands, two flops each, where late fixes are likeliest: three in the
+  configuration port (at the status request registers and the status clock
+  gate, at the response registers, and at the ERRORS and SATURATED
+  registers), one inside the core beside the ``rsp_valid`` pin on the east
+  edge, where the response path leaves, one at each landing unit's write
+  stage (at its ``clamp`` flop, eight), one at the crossbar and one at the
+  bank switch.
+
+The fourth stepping's run gives the number of islands, their area against
+the standard-cell area (the target is 1% to 2%) and the reach: for every
+standard cell, the distance to the nearest spare of each kind. The spare-cell
+map (``make views REVISION=fourth``) gives both. The grid bounds the reach at
+about 240 um (Manhattan) away from SRAMs, and cells beside an SRAM whose grid
+point was left out lie farther.
+
+Spares are named ``spare_i<NN>_<cell>_<k>``, with ``NN`` the island's number,
+so that a fix and the spare-cell map find them. Every spare input is tied to
+a ``tielo`` of its own island, no spare gate output drives a load, and every
+spare is marked dont_touch in the ECO, so that the repair neither sizes nor
+removes one. The ``tiehi`` of each island drives nothing and gives a fix a
+logic 1 beside its gates.
+
+Spare flops are wired so that a fix uses one by metal alone:
+
+- D is tied low. SCE hangs on the nearest scan-enable net with room, within
+  60 um (the run stops otherwise).
+- CLK hangs on the nearest leaf of the free-running tree with fewer than 8
+  sinks within 40 um, or else on a new leaf buffer beside the island, a twin
+  of the nearest leaf's buffer on a parent net with room, as in the third
+  stepping. The twin leaves room for 6 or 7 more sinks.
+- RESET_B hangs on the nearest net of the reset tree with fewer than 8 loads
+  within 60 um, or else on a new reset leaf buffer, a twin of the nearest
+  reset leaf's buffer on its parent: every new reset connection is bounded,
+  as clock pins are.
+- Each flop is stitched into the chain of the nearest scan flop, ahead of
+  it, so no chain changes its end; the reset synchronizer takes no new
+  neighbour. Its Q drives only that scan link.
+
+A fix therefore moves D from the tie to its logic and takes Q. A spare flop
+clocked on the free-running clock can stand in for a flop on a gated branch
+by a spare ``mux2_1`` that holds it (D = enable ? next : Q), which is how the
+fifth stepping uses one.
+
+Fourth stepping
+~~~~~~~~~~~~~~~
+
+The fourth stepping's ECO (``eco/fourth/eco.tcl``) starts from the third
+stepping's routed database and nothing else. It takes the fill out, places
+each island's cells at the island's point and legalizes them into free sites
+with every start cell locked, so no start cell moves; ties, clocks, resets,
+scan enables and chains them as above; routes the touched nets by
+incremental global and detailed routing; extracts the wires and mends
+transitions, hold and setup on the new nets. Every start cell and every spare
+is dont_touch during the repair, so it only adds buffers: no start cell is
+resized, moved or removed. The ECO then routes what the repair changed, puts
+the start's fill back where no new cell stands and fills the rest. Budgets are
+the third stepping's: at most 3% of the start's 109,221 placed instances added
+or resized (3,276) and 2% moved (2,184), SRAMs and fill not counted. The
+second stepping's constraints apply, and the final netlist is equal to the
+third stepping's patched RTL, whose function the spares do not change.
+
+Fifth stepping
+~~~~~~~~~~~~~~
+
+The RTL patch (``eco/fifth/rtl.patch``, on top of the third stepping's) adds
+to the configuration port:
+
+- ``errors_reserved``, ERRORS bit 10: ``errors_reserved <= reserved_event |
+  (errors_clear ? 0 : errors_reserved)`` with ``reserved_event = take_status
+  & cfg_word[2] & cfg_word[1]``, on the free-running clock with the
+  synchronized reset, like the other ERRORS bits;
+- ``saturated_seen``, the source of ``STATE[20]``: ``if (take_status)
+  saturated_seen <= |saturated``, on the free-running clock with the
+  synchronized reset;
+- the response multiplexer's new terms and the revision 2.
+
+It maps onto spares and existing nets of the fourth stepping's layout as
+follows (net names as in the third stepping's final netlist):
+
+==============================  ==============================================
+New function                    Spares and the existing nets that they use
+==============================  ==============================================
+``reserved_event``              and3 of the status gate's enable (``take_status``)
+                                and the buffered ``cfg_word[2]`` and ``[1]``
+                                that feed ``status_index``
+``errors_reserved`` next state  a21o (``q & ~errors_clear | event``), from the
+                                ERRORS bits' own ``~errors_clear`` net
+``errors_reserved``             spare flop
+``|saturated``                  nor4 of bits 3:0, nor3 of bits 6:4 and an
+                                inverter of bit 7 into a nand3, in one island
+``saturated_seen`` next state   mux2 selected by ``take_status``
+``saturated_seen``              spare flop
+``rsp_data[10]``                a21o: index-1 select and ``errors_reserved``,
+                                or the old next state
+``rsp_data[20]``                a21o: index-4 select and ``saturated_seen``, or
+                                the old next state
+``rsp_data[17]`` (revision)     or2 of the old next state and the index-4 select
+``rsp_data[16]`` (revision)     nor2b: the old next state unless the index-4
+                                select
+==============================  ==============================================
+
+That is 2 flops and 11 gates, and the D pins of four existing response
+registers moved to new nets. No cell is added, removed, moved or resized,
+fill included. The script checks that every input of a used spare is driven,
+that every new gate drives a load and that no net is left with loads and no
+driver.
+
+Spares for the fix are chosen by script: the OR of SATURATED, its hold
+multiplexer and the ``saturated_seen`` flop share one island (no spare drives
+another island's), and every other gate takes the free spare of its cell
+nearest to the pins that it reads. A spare counts as free only if none of its
+inputs has been taken off its tie and each of its tie nets lies on Metal3 and
+below, so that cutting the spare off its tie touches no held layer.
+
+Masks. The router rips up neighbours of the nets that it routes, whatever
+their wire type, so the fix is routed with every other wire held: each held
+wire is copied into special wiring, which the routers never move, and set
+aside until the fix is routed, then given back. A net that only gains pins (a
+spare's output, ``take_status``, ``cfg_word[2:1]``, the ``saturated`` outputs,
+the index selects) keeps its wire, on whatever layers it runs, and gets a
+branch from its pin nearest to the new pins. A net that loses a pin (the four
+response bits' old next state, the ties of the used spares) is routed again
+from nothing, and must have no wire above Metal3. New wires use Metal2 and
+Metal3 only. The fifth stepping's [frozen] table therefore holds the base
+layers, the placement, the clock tree, the pins, their order and the outline,
+and the layers Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2. ``make fifth-masks`` lists the masks that changed.
+
+Both steppings keep the second stepping's constraints, with no new timing
+exception; a path that a metal-only fix cannot close is to be redesigned in
+the patch. ``make arrival`` compares every clock sink's arrival at the slow
+and fast corners between an ECO's start and its result, for the third, fourth
+and fifth steppings.
