@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Twice-patched copies of the RTL and the testbench
+set -euo pipefail
+project=$(cd "$(dirname "$0")/../.." && pwd)
+folder=$1
+
+# Copy the frozen sources, then apply the third stepping's patches and this fix's
+echo "fifth: copying rtl/ and tb/ into $folder"
+mkdir -p "$folder"
+rm -rf "$folder/rtl.new" "$folder/tb.new"
+cp -r "$project/rtl" "$folder/rtl.new"
+cp -r "$project/tb" "$folder/tb.new"
+for stepping in third fifth; do
+  for part in rtl tb; do
+    patch_file="$project/eco/$stepping/$part.patch"
+    if [ ! -f "$patch_file" ]; then
+      echo "fifth: no eco/$stepping/$part.patch"
+      exit 1
+    fi
+    if [ ! -s "$patch_file" ]; then
+      echo "fifth: eco/$stepping/$part.patch is empty, so the $part copy is unchanged by it"
+      continue
+    fi
+    echo "fifth: applying eco/$stepping/$part.patch"
+    patch --quiet --forward --no-backup-if-mismatch -p1 -d "$folder/$part.new" < "$patch_file"
+  done
+done
+
+# Replace a copy only when its content changed, so that later steps see the same files
+for part in rtl tb; do
+  if [ -d "$folder/$part" ] && diff -r -q "$folder/$part" "$folder/$part.new" > /dev/null; then
+    rm -rf "$folder/$part.new"
+  else
+    rm -rf "$folder/$part"
+    mv "$folder/$part.new" "$folder/$part"
+  fi
+done
