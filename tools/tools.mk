@@ -259,3 +259,83 @@ third-report: third
 		$(BASE_LAYOUT) FLOW_VARIANT=third run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_layout.tcl REPORT_STAGE=6_final CORNERS=$$corner \
 			REPORT_SDC=$(ECO_SDC_DIR)/$$mode.sdc RUN_LOG_NAME_STEM=6_final_$${mode}_$$corner || exit 1; \
 	done; done
+
+# Fourth stepping: spare cells on the third stepping's routed layout, as the flow variant fourth
+include $(PROJECT_DIR)/eco/fourth/config.mk
+FOURTH_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/fourth
+fourth_inputs = $(PROJECT_DIR)/eco/fourth/eco.tcl $(PROJECT_DIR)/eco/fourth/config.mk $(PROJECT_DIR)/scripts/tree_nets.tcl \
+	$(PROJECT_DIR)/scripts/held_route.tcl \
+	$(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc
+
+.PHONY: fourth fourth-report
+fourth: third
+	@set -o pipefail && mkdir -p $(FOURTH_RESULTS) && cd $(FOURTH_RESULTS) && \
+	hash=$$( (cat $(fourth_inputs) $(THIRD_RESULTS)/6_final.sha256; echo "$(FOURTH_SETTINGS)") | sha256sum | cut -d" " -f1) && \
+	if [ -f 6_final.gds ] && [ "$$hash" = "$$(cat 6_final.sha256 2>/dev/null)" ]; then \
+		echo "fourth: inputs unchanged since the last run"; \
+	else \
+		echo "fourth: inputs changed, placing spare cells on the third stepping" && \
+		rm -f 6_* && \
+		$(BASE_LAYOUT) FLOW_VARIANT=fourth run RUN_SCRIPT=$(PROJECT_DIR)/eco/fourth/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+			ECO_START=$(THIRD_RESULTS) ECO_SDC_DIR=$(ECO_SDC_DIR) PROJECT_DIR=$(PROJECT_DIR) $(FOURTH_SETTINGS) && \
+		cp 6_1_fill.sdc 6_final.sdc && \
+		$(BASE_LAYOUT) FLOW_VARIANT=fourth do-6_report do-gds && echo $$hash > 6_final.sha256; \
+	fi
+
+# Timing of the fourth stepping's layout in each mode at each corner alone
+fourth-report: fourth
+	for mode in func shift; do for corner in slow fast; do \
+		$(BASE_LAYOUT) FLOW_VARIANT=fourth run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_layout.tcl REPORT_STAGE=6_final CORNERS=$$corner \
+			REPORT_SDC=$(ECO_SDC_DIR)/$$mode.sdc RUN_LOG_NAME_STEM=6_final_$${mode}_$$corner || exit 1; \
+	done; done
+
+# Fifth stepping: the twice-patched RTL's copies, their synthesis and the metal-only fix on the
+# fourth stepping's routed layout, as the flow variant fifth
+FIFTH_DIR = $(BUILD_DIR)/fifth
+FIFTH_RTL_DIR = $(FIFTH_DIR)/rtl
+FIFTH_RTL = $(FIFTH_RTL_DIR)/nf_pkg.sv $(addprefix $(FIFTH_RTL_DIR)/,$(filter-out nf_pkg.sv,$(notdir $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
+FIFTH_SYNTH_DIR = $(FIFTH_DIR)/synth
+FIFTH_SYNTH_NETLIST = $(FIFTH_SYNTH_DIR)/needlefish_na.v
+FIFTH_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/fifth
+
+.PHONY: fifth-sources fifth-synth fifth fifth-report
+
+fifth-sources:
+	bash $(PROJECT_DIR)/eco/fifth/apply.sh $(FIFTH_DIR)
+
+fifth-synth: fifth-sources
+	@set -o pipefail && mkdir -p $(FIFTH_SYNTH_DIR) && \
+	hash=$$(cat $(FIFTH_RTL) $(TOOLS_DIR)synth.tcl $(FLOW_SDC) | sha256sum | cut -d" " -f1) && \
+	if [ -f $(FIFTH_SYNTH_NETLIST) ] && [ "$$hash" = "$$(cat $(FIFTH_SYNTH_DIR)/netlist.sha256 2>/dev/null)" ]; then \
+		echo "fifth-synth: twice-patched RTL unchanged since the last run"; \
+	else \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+		$(SYNTHESIS) $(TOOLS_DIR)synth.tcl $(QUEUE_ENTRIES) $(FIFTH_SYNTH_DIR) $(FLOW_SDC) $(FIFTH_RTL) \
+			> $(FIFTH_SYNTH_DIR)/synth.log 2>&1 && echo $$hash > $(FIFTH_SYNTH_DIR)/netlist.sha256 && \
+		grep -E '^(cells|registers|area) ' $(FIFTH_SYNTH_DIR)/synth.log; \
+	fi
+
+fifth_inputs = $(PROJECT_DIR)/eco/fifth/eco.tcl $(PROJECT_DIR)/eco/fifth/fix.tcl $(PROJECT_DIR)/eco/fifth/config.mk \
+	$(PROJECT_DIR)/scripts/held_route.tcl $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc
+
+fifth: fourth
+	@set -o pipefail && mkdir -p $(FIFTH_RESULTS) && cd $(FIFTH_RESULTS) && \
+	hash=$$( (cat $(fifth_inputs) $(FOURTH_RESULTS)/6_final.sha256; echo "$(FIFTH_SETTINGS)") | sha256sum | cut -d" " -f1) && \
+	if [ -f 6_final.gds ] && [ "$$hash" = "$$(cat 6_final.sha256 2>/dev/null)" ]; then \
+		echo "fifth: inputs unchanged since the last run"; \
+	else \
+		echo "fifth: inputs changed, making the metal-only fix on the fourth stepping" && \
+		rm -f 6_* && \
+		$(BASE_LAYOUT) FLOW_VARIANT=fifth run RUN_SCRIPT=$(PROJECT_DIR)/eco/fifth/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+			ECO_START=$(FOURTH_RESULTS) ECO_FIX=$(PROJECT_DIR)/eco/fifth/fix.tcl ECO_SDC_DIR=$(ECO_SDC_DIR) \
+			PROJECT_DIR=$(PROJECT_DIR) $(FIFTH_SETTINGS) && \
+		cp 6_1_fill.sdc 6_final.sdc && \
+		$(BASE_LAYOUT) FLOW_VARIANT=fifth do-6_report do-gds && echo $$hash > 6_final.sha256; \
+	fi
+
+# Timing of the fifth stepping's layout in each mode at each corner alone
+fifth-report: fifth
+	for mode in func shift; do for corner in slow fast; do \
+		$(BASE_LAYOUT) FLOW_VARIANT=fifth run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_layout.tcl REPORT_STAGE=6_final CORNERS=$$corner \
+			REPORT_SDC=$(ECO_SDC_DIR)/$$mode.sdc RUN_LOG_NAME_STEM=6_final_$${mode}_$$corner || exit 1; \
+	done; done

@@ -5,20 +5,24 @@ PROJECT_DIR ?= $(abspath $(VIEWS_TOOLS)..)
 BUILD_DIR ?= $(PROJECT_DIR)/build/needlefish_na
 SHELL = /bin/bash
 
-# Revision whose results and constraints are handed off: base, eco, compact or third
+# Revision whose results and constraints are handed off: base, eco, compact, third, fourth or fifth
 REVISION ?= base
 VIEWS_RESULTS_base = $(BUILD_DIR)/layout/results/ihp-sg13g2/needlefish_na/base
 VIEWS_RESULTS_eco = $(ECO_RESULTS)
 VIEWS_RESULTS_compact = $(BUILD_DIR)/layout/results/ihp-sg13g2/needlefish_na/compact
 VIEWS_RESULTS_third = $(THIRD_RESULTS)
+VIEWS_RESULTS_fourth = $(FOURTH_RESULTS)
+VIEWS_RESULTS_fifth = $(FIFTH_RESULTS)
 VIEWS_SDC_base = $(PROJECT_DIR)/flow/sdc
 VIEWS_SDC_eco = $(PROJECT_DIR)/eco/sdc
 VIEWS_SDC_compact = $(PROJECT_DIR)/flow/compact/sdc
 VIEWS_SDC_third = $(PROJECT_DIR)/eco/sdc
+VIEWS_SDC_fourth = $(PROJECT_DIR)/eco/sdc
+VIEWS_SDC_fifth = $(PROJECT_DIR)/eco/sdc
 VIEWS_RESULTS = $(VIEWS_RESULTS_$(REVISION))
 VIEWS_SDC = $(VIEWS_SDC_$(REVISION))
 ifeq ($(VIEWS_RESULTS),)
-$(error REVISION must be base, eco, compact or third, not '$(REVISION)')
+$(error REVISION must be base, eco, compact, third, fourth or fifth, not '$(REVISION)')
 endif
 
 VIEWS_DIR = $(BUILD_DIR)/views/$(REVISION)
@@ -42,6 +46,15 @@ views_clock_shift = shift_clk
 VIEWS_FILES = $(addprefix $(VIEW),.odb .def .v .gds .lef) $(VIEWS_MODES:%=$(VIEWS_DIR)/%.sdc) \
 	$(VIEWS_CORNERS:%=$(VIEW)_%.lib) $(VIEWS_RC_CORNERS:%=$(VIEW)_%.spef)
 VIEWS_CHECKS = odb def gds netlist lef $(VIEWS_MODES:%=sdc_%) $(VIEWS_CORNERS:%=liberty_%) $(VIEWS_RC_CORNERS:%=spef_%)
+
+# The steppings that carry spare cells also hand off their spare map
+VIEWS_SPARE_REVISIONS = fourth fifth
+VIEWS_SPARES = $(filter $(REVISION),$(VIEWS_SPARE_REVISIONS))
+VIEWS_BAD_SPARE = spare_i00_nand2_1_0
+ifneq ($(VIEWS_SPARES),)
+VIEWS_FILES += $(VIEW)_spares.tsv
+VIEWS_CHECKS += spare_map
+endif
 
 # Run check $(1) with the settings and command $(2), keep its log in $(3) and show its own lines
 view_check = set -o pipefail; mkdir -p $(3); VIEW_CHECK=$(1) $(2) 2>&1 | tee $(3)/$(1).log | grep --line-buffered "^$(1):"
@@ -81,6 +94,10 @@ $(VIEW)_%.lib $(VIEWS_WORK)/flat_%.txt: $(VIEW).odb $(VIEW)_%.spef $(VIEWS_WORK)
 		VIEW_LIBERTY=$(VIEW)_$*.lib.part VIEW_PORT_SLACKS=$(VIEWS_WORK)/flat_$*.txt \
 		$(VIEWS_ROUTER) $(VIEWS_SCRIPTS)/write_timing_view.tcl,$(VIEWS_WORK))
 	mv $(VIEW)_$*.lib.part $(VIEW)_$*.lib
+
+# Spare map, with the reach of the spares in its header
+$(VIEW)_spares.tsv: $(VIEW).def $(VIEWS_SCRIPTS)/spare_map.py
+	$(call view_check,spares,python3 $(VIEWS_SCRIPTS)/spare_map.py write --def $< --out $@ --revision $(REVISION),$(VIEWS_WORK))
 
 # Read-back of each view; a check that passes leaves a stamp
 $(VIEWS_WORK)/layout.facts: $(VIEW).odb $(VIEWS_SCRIPTS)/check_odb_view.tcl $(VIEWS_HELPERS)
@@ -127,6 +144,11 @@ $(VIEWS_WORK)/spef_%.pass: $(VIEW)_%.spef $(VIEW).v $(VIEWS_SCRIPTS)/check_spef_
 		$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/check_spef_view.tcl,$(VIEWS_WORK))
 	touch $@
 
+$(VIEWS_WORK)/spare_map.pass: $(VIEW)_spares.tsv $(VIEW).def $(VIEWS_SCRIPTS)/spare_map.py
+	$(call view_check,spare_map,python3 $(VIEWS_SCRIPTS)/spare_map.py check --def $(VIEW).def --map $< \
+		--revision $(REVISION),$(VIEWS_WORK))
+	touch $@
+
 # Manifest, once every read-back has passed
 $(VIEWS_DIR)/views.txt: $(VIEWS_FILES) $(VIEWS_CORNERS:%=$(VIEWS_WORK)/flat_%.txt) $(VIEWS_CHECKS:%=$(VIEWS_WORK)/%.pass)
 	@set -e; cd $(VIEWS_DIR); { \
@@ -158,6 +180,10 @@ views-self: views
 	python3 $(VIEWS_SCRIPTS)/make_bad_views.py liberty $(VIEW)_slow.lib $(VIEWS_BAD)/needlefish_na_slow.lib
 	python3 $(VIEWS_SCRIPTS)/make_bad_views.py liberty $(VIEW)_fast.lib $(VIEWS_BAD)/needlefish_na_fast.lib
 	python3 $(VIEWS_SCRIPTS)/make_bad_views.py spef $(VIEW)_slow.spef $(VIEWS_BAD)/needlefish_na_slow.spef
+ifneq ($(VIEWS_SPARES),)
+	python3 $(VIEWS_SCRIPTS)/make_bad_views.py spares $(VIEW)_spares.tsv $(VIEWS_BAD)/needlefish_na_spares.tsv \
+		--name $(VIEWS_BAD_SPARE)
+endif
 	$(call view_must_fail,odb,VIEW_DB=$(VIEWS_BAD)/needlefish_na.odb VIEW_FACTS=$(VIEWS_BAD)/layout.facts \
 		$(VIEWS_ROUTER) $(VIEWS_SCRIPTS)/check_odb_view.tcl)
 	$(call view_must_fail,def,VIEW_DEF=$(VIEWS_BAD)/needlefish_na.def VIEW_FACTS=$(VIEWS_WORK)/layout.facts \
@@ -177,4 +203,8 @@ views-self: views
 		$(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/check_liberty_view.tcl);)
 	$(call view_must_fail,spef_slow,VIEW_SPEF=$(VIEWS_BAD)/needlefish_na_slow.spef VIEW_CORNER=slow \
 		VIEW_NETLIST=$(VIEW).v $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/check_spef_view.tcl)
+ifneq ($(VIEWS_SPARES),)
+	$(call view_must_fail,spare_map,python3 $(VIEWS_SCRIPTS)/spare_map.py check --def $(VIEW).def \
+		--map $(VIEWS_BAD)/needlefish_na_spares.tsv --revision $(REVISION))
+endif
 	@echo "views-self: every read-back failed its broken view"
