@@ -11,6 +11,7 @@ CHECK_STAGE ?= 6_final
 include tools/tools.mk
 include tools/checks.mk
 include tools/views.mk
+include scripts/arrival.mk
 -include model/model.mk
 
 .PHONY: all ci lock function bench unit early check-floorplan check-floorplan-self \
@@ -96,13 +97,15 @@ check-routed-self: check-routed
 		echo "check-routed-self: the gate failed the bad layout, as it must"; \
 	fi
 
-# CI runs the base, second and third steppings beside the compact derivative, each in order on its
-# own, after the lock and the synthesis that they share. The RTL checks follow the derivative, which
+# CI runs the base and the second to fifth steppings beside the compact derivative, each in order on
+# its own, after the lock and the synthesis that they share. The RTL checks follow the derivative, which
 # ends first. Each layout runs at its pinned thread count.
 CI_BASE = placed-report check-floorplan check-floorplan-self early \
 	final layout-report check-routed check-routed-self scan-shift equiv check-clocks check-hold-cells \
 	eco-limits eco-limits-self eco eco-report eco-routed eco-equiv eco-checks \
-	third-patch-self third third-report third-early third-routed third-equiv
+	third-patch-self third third-report third-early third-routed third-equiv \
+	fourth fourth-report fourth-early fourth-routed fourth-equiv \
+	fifth fifth-report fifth-early fifth-routed fifth-equiv fifth-masks fifth-masks-self
 CI_COMPACT = compact-early compact compact-routed compact-checks function unit xcheck
 
 .PHONY: ci-base ci-compact
@@ -236,6 +239,100 @@ third-checks: third
 third-function: third-sources
 	signoff run $(THIRD_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
+# Fourth stepping: the project's checks on its layout, against the second stepping's constraints and
+# the third stepping's patched RTL, whose function the spares leave as it is
+FOURTH_SIGNOFF_CONFIG = signoff/needlefish_na_fourth.toml
+FOURTH_CHECKS_DIR = $(BUILD_DIR)/checks_fourth
+FOURTH_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(FOURTH_RESULTS) CHECKS_DIR=$(FOURTH_CHECKS_DIR) \
+	CHECK_STAGE=6_final CLOCK_MAX_SLEW=0.8 CHECK_RTL_DIR=$(THIRD_RTL_DIR) CHECK_SYNTH_NETLIST=$(THIRD_SYNTH_NETLIST)
+FOURTH_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/fourth
+FOURTH_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/fourth
+
+.PHONY: fourth-early fourth-routed fourth-equiv fourth-checks
+
+# Constraints and taps on the layout with its spares placed, before it is routed again
+fourth-early: fourth
+	signoff run $(FOURTH_SIGNOFF_CONFIG) --early $(FOURTH_RESULTS)/6_0_eco_placed.def
+
+fourth-routed: fourth fourth-report
+	mkdir -p $(FOURTH_CHECKS_DIR)/routed
+	for mode in func shift; do \
+		ROUTED_DEF=$(FOURTH_RESULTS)/6_final.def ROUTED_SDC=$(ECO_SDC_DIR)/$$mode.sdc \
+			openroad -no_init -exit -threads 4 -log $(FOURTH_CHECKS_DIR)/routed/$$mode.log scripts/check_routed.tcl > /dev/null; \
+	done
+	python3 scripts/check_routed.py --pending signoff/pending --name needlefish_na_fourth \
+		--structure $(FOURTH_CHECKS_DIR)/routed/func.log $(FOURTH_CHECKS_DIR)/routed/shift.log \
+		--drc $(FOURTH_REPORTS)/6_0_eco_repair_drc.rpt --route-log $(FOURTH_LOGS)/6_0_eco.log \
+		--timing $(FOURTH_LOGS)/6_final_{func,shift}_{slow,fast}.log
+
+# The final netlist against the third stepping's patched RTL and its synthesis
+fourth-equiv: fourth third-synth
+	$(FOURTH_CHECKS) equiv
+
+# Clocks, hold cells, scan shift through the chains with the spare flops, and the floorplan targets
+fourth-checks: fourth
+	$(FOURTH_CHECKS) check-clocks check-hold-cells scan-shift
+	$(FLOORPLAN_CHECK) --def $(FOURTH_CHECKS_DIR)/layout/6_final/needlefish_na.def \
+		--added-flops $$(( $(THIRD_ADDED_FLOPS) + $$(grep -c '^ *- spare_i[0-9]*_sdfrbpq' $(FOURTH_RESULTS)/6_final.def) ))
+
+# Fifth stepping: the project's checks on its layout, against the second stepping's constraints and
+# the twice-patched RTL
+FIFTH_SIGNOFF_CONFIG = signoff/needlefish_na_fifth.toml
+FIFTH_CHECKS_DIR = $(BUILD_DIR)/checks_fifth
+FIFTH_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(FIFTH_RESULTS) CHECKS_DIR=$(FIFTH_CHECKS_DIR) \
+	CHECK_STAGE=6_final CLOCK_MAX_SLEW=0.8 CHECK_RTL_DIR=$(FIFTH_RTL_DIR) CHECK_SYNTH_NETLIST=$(FIFTH_SYNTH_NETLIST)
+FIFTH_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/fifth
+FIFTH_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/fifth
+
+.PHONY: fifth-early fifth-routed fifth-equiv fifth-checks fifth-function fifth-masks fifth-masks-self
+
+# Constraints and taps on the layout with the fix connected, before it is routed
+fifth-early: fifth
+	signoff run $(FIFTH_SIGNOFF_CONFIG) --early $(FIFTH_RESULTS)/6_0_eco_placed.def
+
+fifth-routed: fifth fifth-report
+	mkdir -p $(FIFTH_CHECKS_DIR)/routed
+	for mode in func shift; do \
+		ROUTED_DEF=$(FIFTH_RESULTS)/6_final.def ROUTED_SDC=$(ECO_SDC_DIR)/$$mode.sdc \
+			openroad -no_init -exit -threads 4 -log $(FIFTH_CHECKS_DIR)/routed/$$mode.log scripts/check_routed.tcl > /dev/null; \
+	done
+	python3 scripts/check_routed.py --pending signoff/pending --name needlefish_na_fifth \
+		--structure $(FIFTH_CHECKS_DIR)/routed/func.log $(FIFTH_CHECKS_DIR)/routed/shift.log \
+		--drc $(FIFTH_REPORTS)/6_0_eco_fix_drc.rpt --route-log $(FIFTH_LOGS)/6_0_eco.log \
+		--timing $(FIFTH_LOGS)/6_final_{func,shift}_{slow,fast}.log
+
+# The final netlist against the twice-patched RTL and its synthesis
+fifth-equiv: fifth fifth-synth
+	$(FIFTH_CHECKS) equiv
+
+# Clocks, hold cells, scan shift and the floorplan targets, as in the fourth stepping
+fifth-checks: fifth
+	$(FIFTH_CHECKS) check-clocks check-hold-cells scan-shift
+	$(FLOORPLAN_CHECK) --def $(FIFTH_CHECKS_DIR)/layout/6_final/needlefish_na.def \
+		--added-flops $$(( $(THIRD_ADDED_FLOPS) + $$(grep -c '^ *- spare_i[0-9]*_sdfrbpq' $(FIFTH_RESULTS)/6_final.def) ))
+
+# Testbench, coverage and mutants of the twice-patched RTL by the sign-off command
+fifth-function: fifth-sources
+	signoff run $(FIFTH_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# Masks that the fix changed: the shapes of each layer against the fourth stepping's
+FIFTH_MASKS = python3 scripts/compare_masks.py --held Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+fifth-masks: fifth
+	mkdir -p $(FIFTH_CHECKS_DIR)
+	$(FIFTH_MASKS) --start $(FOURTH_RESULTS)/6_final.def --result $(FIFTH_RESULTS)/6_final.def \
+		--report $(FIFTH_CHECKS_DIR)/masks.txt
+
+# Show the mask comparison failing on a layout whose held layer changed
+fifth-masks-self: fifth
+	mkdir -p $(FIFTH_CHECKS_DIR)/bad
+	python3 scripts/compare_masks.py --make-bad Metal4 --start $(FIFTH_RESULTS)/6_final.def \
+		--result $(FIFTH_CHECKS_DIR)/bad/metal4.def
+	if $(FIFTH_MASKS) --start $(FOURTH_RESULTS)/6_final.def --result $(FIFTH_CHECKS_DIR)/bad/metal4.def; then \
+		echo "fifth-masks-self: the comparison passed a changed Metal4"; exit 1; \
+	else \
+		echo "fifth-masks-self: the comparison failed the changed Metal4, as it must"; \
+	fi
+
 # Hold ends and transitions of a revision against the second stepping's limits, by class
 EXPOSURE_DIR = $(BUILD_DIR)/exposure/$(REVISION)
 EXPOSURE_SLEW ?= 0.8
@@ -263,12 +360,16 @@ loop-report:
 # Whole sign-off of every revision: each layout to GDS, the project's checks, then the command
 signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells xcheck scan-shift equiv \
 		eco-limits eco eco-report eco-routed eco-equiv eco-checks \
-		third third-report third-routed third-equiv third-checks
+		third third-report third-routed third-equiv third-checks \
+		fourth fourth-report fourth-routed fourth-equiv fourth-checks \
+		fifth fifth-report fifth-routed fifth-equiv fifth-checks fifth-masks
 	$(MAKE) --no-print-directory compact compact-routed compact-checks
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF_CONFIG)
 	signoff run $(COMPACT_SIGNOFF_CONFIG)
 	signoff run $(THIRD_SIGNOFF_CONFIG)
+	signoff run $(FOURTH_SIGNOFF_CONFIG)
+	signoff run $(FIFTH_SIGNOFF_CONFIG)
 
 clean:
 	rm -rf $(BUILD_DIR)

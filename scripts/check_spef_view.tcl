@@ -5,8 +5,9 @@ set spef [input_file VIEW_SPEF]
 set netlist [input_file VIEW_NETLIST]
 set corner [setting VIEW_CORNER ""]
 set design [setting VIEW_DESIGN needlefish_na]
-# The netlist leaves out the router's antenna diodes, which the SPEF, extracted from the DEF, still names.
-set diodes [setting VIEW_DIODES ANTENNA_*]
+# The netlist leaves out antenna diodes, the router's and the spare ones, which the SPEF, extracted
+# from the DEF, still names.
+set diodes [setting VIEW_DIODES "ANTENNA_* spare_i*_antennanp_*"]
 set units [dict create slow 1.12 fast 0.88 typical 1]
 if {![dict exists $units $corner]} {
     stop "no capacitance unit known for corner '$corner'"
@@ -37,7 +38,7 @@ set strange {}
 set named_diodes {}
 foreach line $warnings {
     if {[regexp {^\[WARNING STA-16(48|50)\] .* (instance|net) ([^ :]+)[^ ]* not found\.$} $line -> code kind name] &&
-        [string match $diodes $name]} {
+        [llength [lmap pattern $diodes {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
         lappend named_diodes $name
     } else {
         lappend strange $line
@@ -54,6 +55,7 @@ if {![regexp {Found ([0-9]+) unannotated drivers} $report -> unannotated] ||
 }
 set loaded {}
 set dangling 0
+set open_outputs 0
 foreach line [split $report "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
@@ -66,8 +68,13 @@ foreach line [split $report "\n"] {
         lappend loaded "$name (not in the netlist)"
         continue
     }
-    set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
-                                       [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] : 0}]
+    # An output on no net at all, as a spare gate's, has nothing to annotate
+    if {[llength $net] == 0} {
+        incr open_outputs
+        continue
+    }
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+                     [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
     if {$loads > 0} {
         lappend loaded $name
     } else {
@@ -75,7 +82,7 @@ foreach line [split $report "\n"] {
     }
 }
 set nets [llength [get_nets *]]
-puts "$check_name: $nets nets in the netlist, $unannotated drivers unannotated, of which $dangling drive nothing"
+puts "$check_name: $nets nets in the netlist, $unannotated drivers unannotated, of which $dangling drive nothing and $open_outputs are on no net"
 none_of $loaded "every driver with a load annotated" "drivers with a load and no parasitics"
 result [expr {$partial == 0}] "$partial drivers annotated in part"
 result [expr {$spef_nets + $dangling == $nets}] \

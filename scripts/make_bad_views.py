@@ -98,8 +98,23 @@ def bad_gds(source, target, port):
     print(f"make_bad_views: emptied cell {port}")
 
 
+def bad_spares(source, target, spare):
+    # Flip the state of one spare, as a map written before a fix would show it
+    lines = read(source).split("\n")
+    for number, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[0] == "spare" and len(fields) > 9 and fields[2] == spare:
+            state = "used" if fields[9] == "free" else "free"
+            print(f"make_bad_views: listed {spare} as {state}, not {fields[9]}")
+            fields[9] = state
+            lines[number] = "\t".join(fields)
+            write(target, "\n".join(lines))
+            return
+    sys.exit(f"make_bad_views: no spare {spare} in {source}")
+
+
 KINDS = {"odb": bad_odb, "def": bad_def, "netlist": bad_netlist, "sdc": bad_sdc, "lef": bad_lef,
-         "liberty": bad_liberty, "spef": bad_spef, "gds": bad_gds}
+         "liberty": bad_liberty, "spef": bad_spef, "gds": bad_gds, "spares": bad_spares}
 
 
 def main():
@@ -107,7 +122,7 @@ def main():
     parser.add_argument("kind", choices=sorted(KINDS))
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--name", default="rsp_ready", help="port or cell to break")
+    parser.add_argument("--name", default="rsp_ready", help="port, cell or spare to break")
     args = parser.parse_args()
     if args.source == args.target:
         sys.exit("make_bad_views: the copy must not overwrite the view")

@@ -1,0 +1,3 @@
+# Fifth stepping ECO settings
+
+FIFTH_SETTINGS =
