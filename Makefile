@@ -284,7 +284,7 @@ FIFTH_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(FIFTH_RESULTS) CHECK
 FIFTH_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/fifth
 FIFTH_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/fifth
 
-.PHONY: fifth-early fifth-routed fifth-equiv fifth-checks fifth-function fifth-masks fifth-masks-self
+.PHONY: fifth-early fifth-routed fifth-equiv fifth-checks fifth-function fifth-masks fifth-masks-self spare-picture
 
 # Constraints and taps on the layout with the fix connected, before it is routed
 fifth-early: fifth
@@ -332,6 +332,15 @@ fifth-masks-self: fifth
 	else \
 		echo "fifth-masks-self: the comparison failed the changed Metal4, as it must"; \
 	fi
+
+# Picture of the spare islands, with the spares that the fifth stepping used
+SPARE_PICTURE = $(BUILD_DIR)/needlefish_na_spares.png
+spare-picture: fifth
+	python3 scripts/spare_picture.py --def $(FIFTH_RESULTS)/6_final.def --out $(SPARE_PICTURE) \
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+		--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+		--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+		--used "$$(sed -n 's/^ECO: used \([^ ]*\) for .*/\1/p' $(FIFTH_LOGS)/6_0_eco.log | tr '\n' ' ')"
 
 # Hold ends and transitions of a revision against the second stepping's limits, by class
 EXPOSURE_DIR = $(BUILD_DIR)/exposure/$(REVISION)

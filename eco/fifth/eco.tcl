@@ -89,6 +89,10 @@ foreach inst [$block getInsts] {
             set free 0
         }
     }
+    # The fix's flops need the reset, which some spare flops have tied off
+    if {$master eq "sg13g2_sdfrbpq_1" && [string match spare_i*_high_* [[[$inst findITerm RESET_B] getNet] getName]]} {
+        set free 0
+    }
     if {$free} {
         dict lappend free_spares $master $inst
     }

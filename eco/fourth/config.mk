@@ -18,15 +18,14 @@ FOURTH_CLOCK_REACH = 40
 FOURTH_RESET_REACH = 60
 FOURTH_SCAN_REACH = 60
 
-# A spare flop with no such net shares the new net of an earlier spare flop whose buffer lies within
-# the twin reach, or gets a twin of the nearest leaf buffer within that reach whose parent net has
-# room, placed beside that buffer, or else a buffer on the nearest tree net with room, beside its
-# nearest pin. The new net then carries the wire to the island, and the nets already in the tree
-# keep their length and their sinks' arrival. The reset tree's leaves near the landing units and
-# their parents are full, so its reach is the longer; its bound in shift mode (8.0 ns, 0.42 ns to
-# spare before the ECO) is checked in the flow's report.
+# A spare flop with no clock leaf with room in reach gets a twin of the nearest leaf buffer within
+# 500 um whose parent net has room, placed beside that buffer, or else a buffer on the free-running
+# tree net with room whose nearest pin lies nearest, beside that pin. The new net, which the repair
+# leaves as it is, carries the wire to the island, and the nets already in the tree keep their
+# length and their sinks' arrival. A spare flop with no reset leaf with room in reach has its reset
+# tied off: the reset tree is bounded to 8.0 ns in shift mode with 0.42 ns to spare before the ECO,
+# and new buffers on it, beside either a leaf or an inner net, broke that bound.
 FOURTH_CLOCK_TWIN_REACH = 500
-FOURTH_RESET_TWIN_REACH = 1000
 
 # Keep 10% of the 0.8 ns transition limit for the new wires, mend only hold ends that miss the
 # 0.06 ns uncertainty, and aim setup 20 ps past zero, as in the third stepping
@@ -36,5 +35,5 @@ FOURTH_SETUP_MARGIN = 0.02
 
 FOURTH_SETTINGS = ECO_SPARE_PITCH=$(FOURTH_SPARE_PITCH) ECO_SPARE_SRAM_GAP=$(FOURTH_SPARE_SRAM_GAP) \
 	ECO_HOT_ISLANDS="$(FOURTH_HOT_ISLANDS)" ECO_CLOCK_REACH=$(FOURTH_CLOCK_REACH) ECO_RESET_REACH=$(FOURTH_RESET_REACH) \
-	ECO_SCAN_REACH=$(FOURTH_SCAN_REACH) ECO_CLOCK_TWIN_REACH=$(FOURTH_CLOCK_TWIN_REACH) ECO_RESET_TWIN_REACH=$(FOURTH_RESET_TWIN_REACH) ECO_SLEW_MARGIN=$(FOURTH_SLEW_MARGIN) ECO_HOLD_MARGIN=$(FOURTH_HOLD_MARGIN) \
+	ECO_SCAN_REACH=$(FOURTH_SCAN_REACH) ECO_CLOCK_TWIN_REACH=$(FOURTH_CLOCK_TWIN_REACH) ECO_SLEW_MARGIN=$(FOURTH_SLEW_MARGIN) ECO_HOLD_MARGIN=$(FOURTH_HOLD_MARGIN) \
 	ECO_SETUP_MARGIN=$(FOURTH_SETUP_MARGIN)

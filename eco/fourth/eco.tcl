@@ -84,8 +84,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Free-running clock leaves, reset tree nets and scan-enable nets that spare flops may hang on. A
-# reset pin may take any net of its buffer tree, whose timing is a bound and not a skew. The
+# Free-running clock leaves, reset leaves and scan-enable nets that spare flops may hang on. The
 # scan-enable tree is built of inverter pairs, so a net counts only at even depth.
 proc leaf_nets {root pin {inner 0}} {
     set parity [dict create [$root getName] 0]
@@ -135,11 +134,9 @@ while {[set driver [net_driver $reset_net]] ne "" && [string match sg13g2_buf_* 
 }
 set tree_nets_of [dict create]
 dict set tree_nets_of clock [leaf_nets [$block findNet clk] CLK]
-dict set tree_nets_of reset [leaf_nets $reset_net RESET_B 1]
+dict set tree_nets_of reset [leaf_nets $reset_net RESET_B]
 dict set tree_nets_of scan_en [leaf_nets [$block findNet scan_en] SCE]
-set tree_all_of [dict create]
-dict set tree_all_of clock [leaf_nets [$block findNet clk] CLK 1]
-dict set tree_all_of reset [dict get $tree_nets_of reset]
+set tree_all_of [dict create clock [leaf_nets [$block findNet clk] CLK 1]]
 foreach kind {clock reset scan_en} {
     puts [format "ECO: %d %s nets to hang spare flops on" [llength [dict get $tree_nets_of $kind]] $kind]
 }
@@ -443,34 +440,35 @@ proc tap_tree {kind place} {
 # Hang each spare flop on the clock, reset and scan-enable nets, each within its reach
 set twin_count 0
 set twin_nets_of [dict create]
-set twin_reach_of [dict create clock [expr {round($::env(ECO_CLOCK_TWIN_REACH) * $dbu)}] \
-    reset [expr {round($::env(ECO_RESET_TWIN_REACH) * $dbu)}]]
+set twin_reach_of [dict create clock [expr {round($::env(ECO_CLOCK_TWIN_REACH) * $dbu)}]]
 set reach_of [dict create clock $::env(ECO_CLOCK_REACH) reset $::env(ECO_RESET_REACH) scan_en $::env(ECO_SCAN_REACH)]
 foreach inst $spare_flops {
     set place [centre $inst]
     foreach {kind pin} {clock CLK reset RESET_B scan_en SCE} {
         set reach [expr {round([dict get $reach_of $kind] * $dbu)}]
         set best [nearest_tree_net [dict get $tree_nets_of $kind] $place]
-        if {($best eq "" || $best_distance > $reach) && $kind ne "scan_en"} {
+        if {($best eq "" || $best_distance > $reach) && $kind eq "reset"} {
+            # Tie the reset off; a fix that needs it takes a reset leaf by metal
+            regexp {^(spare_i\d+)_} [$inst getName] -> tag
+            set high [$block findNet ${tag}_high_0]
+            if {$high eq "NULL"} {
+                set high [odb::dbNet_create $block ${tag}_high_0]
+                [[$block findInst ${tag}_tiehi_0] findITerm L_HI] connect $high
+                dict set touched [$high getName] $high
+            }
+            [$inst findITerm $pin] connect $high
+            puts [format "ECO: %s/%s on %s, with no reset leaf with room within %s um" [$inst getName] $pin \
+                [$high getName] [dict get $reach_of $kind]]
+            continue
+        }
+        if {($best eq "" || $best_distance > $reach) && $kind eq "clock"} {
             set twin_reach [dict get $twin_reach_of $kind]
-            # Share a twin with room whose buffer lies within the twin reach, or make one
-            set best ""
-            foreach net [expr {[dict exists $twin_nets_of $kind] ? [dict get $twin_nets_of $kind] : {}}] {
-                if {[pin_loads $net] >= $fanout_limit} continue
-                set d [distance [centre [net_driver $net]] $place]
-                if {$d <= $twin_reach && ($best eq "" || $d < $best_distance)} {
-                    set best $net
-                    set best_distance $d
-                }
-            }
+            set best [twin_leaf $kind $place]
             if {$best eq ""} {
-                set best [twin_leaf $kind $place]
-                if {$best eq ""} {
-                    set best [tap_tree $kind $place]
-                }
-                dict lappend twin_nets_of $kind $best
-                set best_distance [distance [centre [net_driver $best]] $place]
+                set best [tap_tree $kind $place]
             }
+            dict lappend twin_nets_of $kind $best
+            set best_distance [distance [centre [net_driver $best]] $place]
             set reach $twin_reach
         }
         if {$best eq "" || $best_distance > $reach} {
@@ -530,12 +528,18 @@ foreach inst $spares {
 legalize
 global_connect
 
-# Keep the repair off the spares and their ties
+# Keep the repair off the spares, their ties and the tree buffers and nets added for them
 foreach inst $spares {
     set_dont_touch [get_cells [$inst getName]]
 }
+dict for {kind nets} $twin_nets_of {
+    foreach net $nets {
+        set_dont_touch [get_nets [$net getName]]
+        set_dont_touch [get_cells [[net_driver $net] getName]]
+    }
+}
 dict for {number cells} $island_cells {
-    foreach net [get_nets -quiet [format "spare_i%02d_low_*" $number]] {
+    foreach net [get_nets -quiet [format "spare_i%02d_low_* spare_i%02d_high_*" $number $number]] {
         set_dont_touch $net
     }
 }
