@@ -593,23 +593,29 @@ point was left out lie farther.
 
 Spares are named ``spare_i<NN>_<cell>_<k>``, with ``NN`` the island's number,
 so that a fix and the spare-cell map find them. Every spare input is tied to
-a ``tielo`` of its own island, no spare gate output drives a load, and every
-spare is marked dont_touch in the ECO, so that the repair neither sizes nor
-removes one. The ``tiehi`` of each island drives nothing and gives a fix a
-logic 1 beside its gates.
+a ``tielo`` of its own island, at most 8 inputs on each, no spare gate output
+drives a load, and every spare is dont_touch in the ECO's repair, so that it
+neither sizes nor removes one. The island's ``tiehi`` gives a fix a logic 1,
+and ties off the reset of a spare flop that has none (below).
 
 Spare flops are wired so that a fix uses one by metal alone:
 
 - D is tied low. SCE hangs on the nearest scan-enable net with room, within
   60 um (the run stops otherwise).
 - CLK hangs on the nearest leaf of the free-running tree with fewer than 8
-  sinks within 40 um, or else on a new leaf buffer beside the island, a twin
-  of the nearest leaf's buffer on a parent net with room, as in the third
-  stepping. The twin leaves room for 6 or 7 more sinks.
-- RESET_B hangs on the nearest net of the reset tree with fewer than 8 loads
-  within 60 um, or else on a new reset leaf buffer, a twin of the nearest
-  reset leaf's buffer on its parent: every new reset connection is bounded,
-  as clock pins are.
+  sinks within 40 um. Where there is none, a new leaf buffer drives the
+  flop: a twin of the nearest leaf buffer within 500 um whose parent net has
+  room, placed beside that buffer, or else a buffer on the free-running tree
+  net with room whose nearest pin lies nearest, beside that pin. The new net
+  carries the wire to the island, so the tree's existing nets keep their
+  length and their sinks their arrival, and the repair leaves it as it is.
+- RESET_B hangs on the nearest reset leaf with room within 60 um (150 um for
+  the hot islands' flops). Otherwise the reset is tied off to the island's
+  ``tiehi``. In scan mode ``rst_n`` reaches every reset pin through the
+  tree within 8.0 ns, with 0.42 ns to spare in the third stepping, and new
+  buffers on that tree, beside leaves or inner nets, broke the bound in the
+  ECO's runs. A fix that needs a reset takes a spare flop whose reset is on
+  the tree.
 - Each flop is stitched into the chain of the nearest scan flop, ahead of
   it, so no chain changes its end; the reset synchronizer takes no new
   neighbour. Its Q drives only that scan link.
@@ -688,21 +694,33 @@ multiplexer and the ``saturated_seen`` flop share one island (no spare drives
 another island's), and every other gate takes the free spare of its cell
 nearest to the pins that it reads. A spare counts as free only if none of its
 inputs has been taken off its tie and each of its tie nets lies on Metal3 and
-below, so that cutting the spare off its tie touches no held layer.
+below, so that cutting the spare off its tie touches no held layer, and a
+spare flop only if its reset is on the reset tree.
 
 Masks. The router rips up neighbours of the nets that it routes, whatever
-their wire type, so the fix is routed with every other wire held: each held
-wire is copied into special wiring, which the routers never move, and set
-aside until the fix is routed, then given back. A net that only gains pins (a
-spare's output, ``take_status``, ``cfg_word[2:1]``, the ``saturated`` outputs,
-the index selects) keeps its wire, on whatever layers it runs, and gets a
-branch from its pin nearest to the new pins. A net that loses a pin (the four
-response bits' old next state, the ties of the used spares) is routed again
-from nothing, and must have no wire above Metal3. New wires use Metal2 and
-Metal3 only. The fifth stepping's [frozen] table therefore holds the base
-layers, the placement, the clock tree, the pins, their order and the outline,
-and the layers Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
-TopMetal2. ``make fifth-masks`` lists the masks that changed.
+their wire type, so the fix (``scripts/held_route.tcl``) is routed with every
+other wire held: each held wire is copied into special wiring, which the
+routers never move, and set aside until the fix is routed, then given back.
+
+- A net that only gains pins (a spare's output, ``take_status``,
+  ``cfg_word[2:1]``, the ``saturated`` outputs, the index selects) keeps its
+  wire, on whatever layers it runs, and the router goes on from that wire to
+  the new pins. Left alone, it taps the wire's Metal4 and Metal5 with new
+  vias, so blockages on Via3 and Metal4 cover the die but for these nets' own
+  shapes there, 0.3 um wider.
+- A net that loses a pin (the four response bits' old next state, the ties
+  of the used spares) is routed again from nothing, and must have no wire
+  above Metal3.
+- Wires with nothing above Metal3 that the fourth stepping ran over a used
+  spare may move, below Metal3, since no way into that spare's output was
+  kept.
+
+New wires use Metal2 and Metal3 only, and the script stops if any shape above
+Metal3 of a net that it routes changes. The fifth stepping's [frozen] table
+therefore holds the base layers, the placement, the clock tree, the pins,
+their order and the outline, and the layers Via3, Metal4, Via4, Metal5,
+TopVia1, TopMetal1, TopVia2 and TopMetal2. ``make fifth-masks`` lists the
+masks that changed.
 
 Both steppings keep the second stepping's constraints, with no new timing
 exception; a path that a metal-only fix cannot close is to be redesigned in

@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
             set free 0
         }
     }
-    # The fix's flops need the reset, which some spare flops have tied off
+    # Every register of the fix is reset, and some spare flops have their reset tied off
     if {$master eq "sg13g2_sdfrbpq_1" && [string match spare_i*_high_* [[[$inst findITerm RESET_B] getNet] getName]]} {
         set free 0
     }

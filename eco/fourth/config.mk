@@ -27,6 +27,10 @@ FOURTH_SCAN_REACH = 60
 # and new buffers on it, beside either a leaf or an inner net, broke that bound.
 FOURTH_CLOCK_TWIN_REACH = 500
 
+# The hot islands' flops, which late fixes are likeliest to need with their reset, take a reset leaf
+# with room within 150 um
+FOURTH_HOT_RESET_REACH = 150
+
 # Keep 10% of the 0.8 ns transition limit for the new wires, mend only hold ends that miss the
 # 0.06 ns uncertainty, and aim setup 20 ps past zero, as in the third stepping
 FOURTH_SLEW_MARGIN = 10
@@ -35,5 +39,5 @@ FOURTH_SETUP_MARGIN = 0.02
 
 FOURTH_SETTINGS = ECO_SPARE_PITCH=$(FOURTH_SPARE_PITCH) ECO_SPARE_SRAM_GAP=$(FOURTH_SPARE_SRAM_GAP) \
 	ECO_HOT_ISLANDS="$(FOURTH_HOT_ISLANDS)" ECO_CLOCK_REACH=$(FOURTH_CLOCK_REACH) ECO_RESET_REACH=$(FOURTH_RESET_REACH) \
-	ECO_SCAN_REACH=$(FOURTH_SCAN_REACH) ECO_CLOCK_TWIN_REACH=$(FOURTH_CLOCK_TWIN_REACH) ECO_SLEW_MARGIN=$(FOURTH_SLEW_MARGIN) ECO_HOLD_MARGIN=$(FOURTH_HOLD_MARGIN) \
+	ECO_SCAN_REACH=$(FOURTH_SCAN_REACH) ECO_CLOCK_TWIN_REACH=$(FOURTH_CLOCK_TWIN_REACH) ECO_HOT_RESET_REACH=$(FOURTH_HOT_RESET_REACH) ECO_SLEW_MARGIN=$(FOURTH_SLEW_MARGIN) ECO_HOLD_MARGIN=$(FOURTH_HOLD_MARGIN) \
 	ECO_SETUP_MARGIN=$(FOURTH_SETUP_MARGIN)

@@ -444,8 +444,13 @@ set twin_reach_of [dict create clock [expr {round($::env(ECO_CLOCK_TWIN_REACH) *
 set reach_of [dict create clock $::env(ECO_CLOCK_REACH) reset $::env(ECO_RESET_REACH) scan_en $::env(ECO_SCAN_REACH)]
 foreach inst $spare_flops {
     set place [centre $inst]
+    regexp {^spare_i(\d+)_} [$inst getName] -> number
+    set hot [expr {[scan $number %d] >= $grid_islands}]
     foreach {kind pin} {clock CLK reset RESET_B scan_en SCE} {
         set reach [expr {round([dict get $reach_of $kind] * $dbu)}]
+        if {$kind eq "reset" && $hot} {
+            set reach [expr {round($::env(ECO_HOT_RESET_REACH) * $dbu)}]
+        }
         set best [nearest_tree_net [dict get $tree_nets_of $kind] $place]
         if {($best eq "" || $best_distance > $reach) && $kind eq "reset"} {
             # Tie the reset off; a fix that needs it takes a reset leaf by metal
