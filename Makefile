@@ -273,7 +273,7 @@ fourth-equiv: fourth third-synth
 fourth-checks: fourth
 	$(FOURTH_CHECKS) check-clocks check-hold-cells scan-shift
 	$(FLOORPLAN_CHECK) --def $(FOURTH_CHECKS_DIR)/layout/6_final/needlefish_na.def \
-		--added-flops $$(( $(THIRD_ADDED_FLOPS) + $$(grep -c '^ *- spare_i[0-9]*_sdfrbpq' $(FOURTH_RESULTS)/6_final.def) ))
+		--added-flops $$(( $(THIRD_ADDED_FLOPS) + $$(grep -c '^ *- spare_i[0-9]*_sdfrbpq_1_[0-9]* sg13g2_sdfrbpq' $(FOURTH_RESULTS)/6_final.def) ))
 
 # Fifth stepping: the project's checks on its layout, against the second stepping's constraints and
 # the twice-patched RTL
@@ -309,7 +309,7 @@ fifth-equiv: fifth fifth-synth
 fifth-checks: fifth
 	$(FIFTH_CHECKS) check-clocks check-hold-cells scan-shift
 	$(FLOORPLAN_CHECK) --def $(FIFTH_CHECKS_DIR)/layout/6_final/needlefish_na.def \
-		--added-flops $$(( $(THIRD_ADDED_FLOPS) + $$(grep -c '^ *- spare_i[0-9]*_sdfrbpq' $(FIFTH_RESULTS)/6_final.def) ))
+		--added-flops $$(( $(THIRD_ADDED_FLOPS) + $$(grep -c '^ *- spare_i[0-9]*_sdfrbpq_1_[0-9]* sg13g2_sdfrbpq' $(FIFTH_RESULTS)/6_final.def) ))
 
 # Testbench, coverage and mutants of the twice-patched RTL by the sign-off command
 fifth-function: fifth-sources

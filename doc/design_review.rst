@@ -584,8 +584,9 @@ gives their figures.
        to 21, and the plan stated no bound.
      - low
      - The floorplan check takes the number of flops stitched after the
-       flow, as in the third stepping, so its bound is loose; the chain
-       lengths are listed in the run record.
+       flow, as in the third stepping, so its bound (101) is loose. The
+       fourth stepping's chains hold 772 to 788 flops (spread 16), listed in
+       the integration notes.
      - ``make fourth-checks`` (chain lengths, scan shift).
    * - V10
      - Checked and holding: the fifth stepping's function at the stated

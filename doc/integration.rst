@@ -15,13 +15,18 @@ place, connect and time the block in the chip.
 Revisions
 ---------
 
-The block comes in three revisions with the same outline, pins and SRAMs. The
+The block comes in revisions with the same outline, pins and SRAMs. The
 second stepping is an ECO on the routed base with no RTL change, which changes
 only buffers and cell sizes. The third stepping is a functional ECO on the
 second stepping that adds the SATURATED status register and the register-set
 revision field of the interface page, with the same ports and constraints;
-its clock tree gains 16 sinks and 7 leaf buffers. The compact derivative is
-the base's RTL in a smaller outline, described in the specification.
+its clock tree gains 16 sinks and 7 leaf buffers. The fourth stepping is the
+third stepping's function with 70 islands of spare cells added (84 spare flops
+on the clock tree, 54 clock leaf buffers), a new mask set. The fifth stepping
+is a fix on the fourth stepping in metal and vias only (register-set revision
+2): its base layers and the layers from Via3 up are the fourth stepping's. The
+compact derivative is the base's RTL in a smaller outline, described in the
+specification.
 
 =============================  ================  ==============
 Revision                       Hold uncertainty  Max transition
@@ -29,15 +34,18 @@ Revision                       Hold uncertainty  Max transition
 ``base``                       0.04 ns           1.2 ns
 ``eco`` (second stepping)      0.06 ns           0.8 ns
 ``third`` (third stepping)     0.06 ns           0.8 ns
+``fourth`` (fourth stepping)   0.06 ns           0.8 ns
+``fifth`` (fifth stepping)     0.06 ns           0.8 ns
 =============================  ================  ==============
 
-All three have 0.24 ns of setup uncertainty, 5% OCV on cells and nets and the same
+All have 0.24 ns of setup uncertainty, 5% OCV on cells and nets and the same
 port budgets, so a top built for one takes the other.
 
 Hand-off views
 --------------
 
-``make views REVISION=base`` (or ``eco``, ``third`` or ``compact``) writes the views
+``make views REVISION=base`` (or ``eco``, ``third``, ``fourth``, ``fifth`` or
+``compact``) writes the views
 of one revision to ``build/needlefish_na/views/REVISION/``, reads each one
 back, and lists every file with its size and SHA-256 in ``views.txt`` under
 the commit. It fails if any read-back fails, and ``make views-self`` shows
@@ -64,7 +72,15 @@ SPEF               ``needlefish_na_slow.spef``,          OpenROAD on the netlist
                    ``needlefish_na_typical.spef``
 SDC                ``func.sdc``, ``shift.sdc``           OpenROAD on the netlist, for no warning and a
                                                          clean ``check_setup``
+Spare-cell map     ``needlefish_na_spares.tsv``          Its own script, against the DEF's spares, their
+                   (fourth and fifth steppings)          places and state, and the islands
 =================  ====================================  ===============================================
+
+The spare-cell map lists every island (place, spread, cells, area) and every
+spare cell with its place and whether a fix has used it, with the nets that a
+used one now reaches, and gives the reach from the block's cells to the
+nearest free spare of each kind. The netlist view leaves out the spare
+antenna diodes, as it does the router's, and the SPEF names them.
 
 The slow Liberty model is at 1.08 V and 125 C, the fast one at 1.32 V and
 -40 C. The views have these limits:
@@ -221,7 +237,9 @@ chains run from ``scan_in[c]`` to ``scan_out[c]``, each with a sg13g2_buf_4
 at either end. The base layout's placement log gives 12,366 flops, 773 on
 chains 0 to 13 and 772 on chains 14 and 15, and the second stepping keeps
 these chains. The third stepping's 12,382 flops lie 774, 774, 773, 773, 774,
-773, 782, 773, 773, 774, 774, 773, 773, 775, 772 and 772 on chains 0 to 15,
+773, 782, 773, 773, 774, 774, 773, 773, 775, 772 and 772 on chains 0 to 15.
+The fourth and fifth steppings' 12,466 flops lie 777, 784, 777, 775, 778,
+780, 788, 784, 775, 784, 776, 778, 774, 787, 772 and 777 on chains 0 to 15,
 so set each chain's shift count from the revision you test. The SRAMs are on
 no chain, and chain 0 starts with the synchronizer's first stage, which never
 ends a chain.

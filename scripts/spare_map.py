@@ -17,7 +17,7 @@ LEF = os.path.join(FLOW_HOME, "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
 
 SPARE = re.compile(r"^spare_i(\d{2,})_(.+)_(\d+)$")
 TREE_BUFFER = re.compile(r"^spare_[a-z_]+buf_\d+$")
-TIE_NET = re.compile(r"^spare_i\d{2,}_low_\d+$")
+TIE_NET = re.compile(r"^spare_i\d{2,}_(low|high)_\d+$")
 FIX_NET = re.compile(r"^eco\d+_(.+)$")
 FLOP_PREFIXES = ("sg13g2_sdf", "sg13g2_df")
 TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")

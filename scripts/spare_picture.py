@@ -80,7 +80,11 @@ def main():
     layout.dbu = 1.0 / units
     top = layout.create_cell("spares")
     halo = int(6 * units)
-    groups = [("outline", [db.Box(*die)], 0), ("SRAM", blocks, 0), ("spare", spares, halo),
+    edge = int(4 * units)
+    x0, y0, x1, y1 = die
+    frame = [db.Box(x0, y0, x1, y0 + edge), db.Box(x0, y1 - edge, x1, y1),
+             db.Box(x0, y0, x0 + edge, y1), db.Box(x1 - edge, y0, x1, y1)]
+    groups = [("outline", frame, 0), ("SRAM", blocks, 0), ("spare", spares, halo),
               ("tree buffer", trees, halo), ("used spare", taken, 2 * halo)]
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -101,7 +105,7 @@ def main():
         props.name = label
         props.fill_color = colours[label]
         props.frame_color = colours[label]
-        props.dither_pattern = 1 if label == "outline" else 0
+        props.dither_pattern = 0
         props.transparent = False
         view.insert_layer(view.end_layers(), props)
     view.zoom_fit()
