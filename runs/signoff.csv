@@ -66,6 +66,29 @@ needlefish_na_eco,setup_slack_ns,0.112959
 needlefish_na_eco,synth_cells,93648
 needlefish_na_eco,timed_endpoints,54137
 needlefish_na_eco,wire_length_um,6.96781e+06
+needlefish_na_fourth,bench_cycles,9601
+needlefish_na_fourth,bench_drain_data_edge,3
+needlefish_na_fourth,bench_first_word_edge,7
+needlefish_na_fourth,bench_landing_words_per_cycle,4
+needlefish_na_fourth,bench_landing_words_per_cycle_random,3.5212
+needlefish_na_fourth,bench_oneword_short_words_per_cycle,4
+needlefish_na_fourth,bench_oneword_words_per_cycle,4
+needlefish_na_fourth,bench_oneword_words_per_cycle_bank,1
+needlefish_na_fourth,bench_window_cycles,4683
+needlefish_na_fourth,cell_area_um2,1.72114e+06
+needlefish_na_fourth,cells_changed,2231
+needlefish_na_fourth,core_area_um2,5.39526e+06
+needlefish_na_fourth,die_area_um2,5.63869e+06
+needlefish_na_fourth,excepted_endpoints,2200
+needlefish_na_fourth,exceptions,8
+needlefish_na_fourth,hold_slack_ns,0.01566
+needlefish_na_fourth,max_delays_ns,8
+needlefish_na_fourth,period_ns,8
+needlefish_na_fourth,power_mw,39.6041
+needlefish_na_fourth,setup_slack_ns,0.101783
+needlefish_na_fourth,synth_cells,93560
+needlefish_na_fourth,timed_endpoints,54443
+needlefish_na_fourth,wire_length_um,7.03938e+06
 needlefish_na_third,bench_cycles,9601
 needlefish_na_third,bench_drain_data_edge,3
 needlefish_na_third,bench_first_word_edge,7

@@ -118,7 +118,13 @@ Clock, reset and scan
 - Clock arrival at the existing sinks: the mean insertion delay at the slow
   corner rose from 2.204 ns (second stepping) to 2.206 ns, since each twin
   buffer loads its parent net and the touched tree nets were routed again.
-  No report compares the arrival sink by sink.
+  ``make arrival REVISION=third``, added with the fourth stepping, compares
+  every sink against the second stepping: the mean shift is 2.5 ps at the
+  slow corner, and the seven ``g_landing[1]`` flops of
+  ``clkbuf_leaf_30_clk_band_033846`` arrive up to 126.8 ps later (42.5 ps at
+  the fast corner), since that leaf's parent net, driven by a buf_4, gained
+  two twin buffers and its slew rose from 0.044 to 0.131 ns. The sign-off
+  run, which times these flops with their shift, passed.
 - Resets: the nearest net of the reset tree with fewer than 8 loads, 4 to
   255 um from that net's nearest pin; scan enables 7 to 46 um; clock pins 0
   to 40 um. The reset connections have no bound of their own. The worst

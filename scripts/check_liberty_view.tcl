@@ -111,7 +111,7 @@ puts [format "$check_name: flat budgets count from %s at %.4f ns early, %.4f ns 
 # by the early arrival at the other two. Inputs must then agree to 5 ps, because the model's checks are
 # the block's own. At outputs the block credits the clock path that the launching and the reference
 # register share, which a model cannot carry, so the wrapper may read worse by up to the reference
-# register's early-late spread.
+# register's early-late spread, and by the inputs' rounding beyond it.
 set rounding 0.005
 set spread [expr {$late - $early}]
 set clock_ports [get_full_name [get_property [get_clocks $clock] sources]]
@@ -140,7 +140,7 @@ dict for {port values} $flat {
         if {$port in $unbounded} continue
         set offset [expr {($direction eq "input") == ($check eq "setup") ? $late : -$early}]
         set off [expr {round(($slack - $flat_slack - $offset) * 1e4) / 1e4}]
-        set low [expr {$direction eq "input" ? -$rounding : -$spread}]
+        set low [expr {$direction eq "input" ? -$rounding : -$spread - $rounding}]
         if {$off < $low || $off > $rounding} {
             lappend outside [format "%s %s %.4f" $port $check $off]
         }
@@ -160,7 +160,8 @@ dict for {key value} $worst {
 }
 result [expr {$compared > 0}] "$compared port checks compared with the flat block"
 none_of $untimed "every port check of the flat block is timed through the model" "port checks without a timing arc"
-none_of $outside [format "every difference within %.3f ns at inputs, %.3f to %.3f ns at outputs" $rounding -$spread $rounding] \
+none_of $outside [format "every difference within %.3f ns at inputs, %.3f to %.3f ns at outputs" $rounding \
+    [expr {-$spread - $rounding}] $rounding] \
     "port checks outside the tolerance"
 
 finish
