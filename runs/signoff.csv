@@ -66,6 +66,29 @@ needlefish_na_eco,setup_slack_ns,0.112959
 needlefish_na_eco,synth_cells,93648
 needlefish_na_eco,timed_endpoints,54137
 needlefish_na_eco,wire_length_um,6.96781e+06
+needlefish_na_fifth,bench_cycles,9601
+needlefish_na_fifth,bench_drain_data_edge,3
+needlefish_na_fifth,bench_first_word_edge,7
+needlefish_na_fifth,bench_landing_words_per_cycle,4
+needlefish_na_fifth,bench_landing_words_per_cycle_random,3.5212
+needlefish_na_fifth,bench_oneword_short_words_per_cycle,4
+needlefish_na_fifth,bench_oneword_words_per_cycle,4
+needlefish_na_fifth,bench_oneword_words_per_cycle_bank,1
+needlefish_na_fifth,bench_window_cycles,4683
+needlefish_na_fifth,cell_area_um2,1.72114e+06
+needlefish_na_fifth,cells_changed,0
+needlefish_na_fifth,core_area_um2,5.39526e+06
+needlefish_na_fifth,die_area_um2,5.63869e+06
+needlefish_na_fifth,excepted_endpoints,2200
+needlefish_na_fifth,exceptions,8
+needlefish_na_fifth,hold_slack_ns,0.01566
+needlefish_na_fifth,max_delays_ns,8
+needlefish_na_fifth,period_ns,8
+needlefish_na_fifth,power_mw,39.6042
+needlefish_na_fifth,setup_slack_ns,0.101783
+needlefish_na_fifth,synth_cells,93564
+needlefish_na_fifth,timed_endpoints,54447
+needlefish_na_fifth,wire_length_um,7.04101e+06
 needlefish_na_fourth,bench_cycles,9601
 needlefish_na_fourth,bench_drain_data_edge,3
 needlefish_na_fourth,bench_first_word_edge,7
