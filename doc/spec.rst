@@ -544,29 +544,29 @@ Spare-cell plan
 Spares stand in islands. Every island holds the same logic mix, chosen so that
 a fix of a few gates finds each function it needs within one or two islands:
 
-==========================  =====  ============================================
-Cell                        Count  Use in a fix
-==========================  =====  ============================================
-sg13g2_inv_1                2      Inversion, freeing a polarity
-sg13g2_nand2_1, nor2_1      2, 2   Two-input functions, OR trees with NAND
-sg13g2_nand3_1, nor3_1      1, 1   Decodes of a register index
-sg13g2_and2_1, and3_1,      1 each Enables, events
-or2_1, nor4_1
-sg13g2_a21oi_1, o21ai_1     1, 1   Sticky bits, multiplexer terms
-sg13g2_a21o_1               2      A sticky bit (``q & keep | set``) or one more
-                                   term of a response multiplexer in one cell
-sg13g2_a22oi_1              1      Two-way select
-sg13g2_nor2b_1              1      Dropping a term (``x & !y``)
-sg13g2_mux2_1               1      A register's hold multiplexer
-sg13g2_xor2_1               1      Parity, a changed polarity
-sg13g2_buf_4                1      A long new wire, a slew repair
-sg13g2_dlygate4sd3_1        1      A hold repair on a new path
-sg13g2_antennanp            2      A diode on a long new wire
-sg13g2_sdfrbpq_1            1 or 2 A new register (two in the hot islands)
-sg13g2_tielo                7      Ties for every spare input, at most 8 loads
-                                   each (the cells' fanout limit)
-sg13g2_tiehi                1      A logic 1 for a fix, with no load
-==========================  =====  ============================================
+====================================  ======  ============================================
+Cell                                  Count   Use in a fix
+====================================  ======  ============================================
+sg13g2_inv_1                          2       Inversion, freeing a polarity
+sg13g2_nand2_1, nor2_1                2 each  Two-input functions, OR trees with NAND
+sg13g2_nand3_1, nor3_1                1 each  Decodes of a register index
+sg13g2_and2_1, and3_1, or2_1, nor4_1  1 each  Enables, events, wide OR
+sg13g2_a21oi_1, o21ai_1               1 each  Sticky bits, multiplexer terms
+sg13g2_a21o_1                         2       A sticky bit (``q & keep | set``) or one
+                                              more term of a response multiplexer
+sg13g2_a22oi_1                        1       Two-way select
+sg13g2_nor2b_1                        1       Dropping a term (``x & !y``)
+sg13g2_mux2_1                         1       A register's hold multiplexer
+sg13g2_xor2_1                         1       Parity, a changed polarity
+sg13g2_buf_4                          1       A long new wire, a slew repair
+sg13g2_dlygate4sd3_1                  1       A hold repair on a new path
+sg13g2_antennanp                      2       A diode on a long new wire
+sg13g2_sdfrbpq_1                      1 or 2  A new register (two in the hot islands)
+sg13g2_tielo                          7       Ties for every spare input, at most 8
+                                              loads each (the cells' fanout limit)
+sg13g2_tiehi                          1       A logic 1 for a fix, and the reset tie of
+                                              a spare flop with no reset leaf in reach
+====================================  ======  ============================================
 
 That is 33 cells and 359 um2 (cell outlines of the kit's LEF) in an island
 with one flop, and 34 cells and 423 um2 with two. There are two kinds of

@@ -13,24 +13,20 @@ a cause read in the run before. The second stepping's constraints
 Fourth stepping runs
 --------------------
 
-=====================================  =====  =====  =======  =====  ========  ==========  ==========
-Run                                    Isl.   Added  Resized  Moved  Tree      Shift setup  Hold
-                                                                     buffers   slow (ns)    fast (ns)
-=====================================  =====  =====  =======  =====  ========  ==========  ==========
-1. First placement (before review)     69     2,414  11       4      114       n/a          +0.014
-2. 14 hot islands, buffers at islands  70     2,454  0        0      115       -0.131       +0.015
-3. Buffers beside their twins, reset   70     2,436  0        0      106       -1.069       +0.015
-   buffers shared over 1,000 um
-4. No sharing, reset taps on inner     70     2,436  0        0      106       -0.013       +0.015
-   nets
-5. Resets on leaves within 60 um or    70     2,384  0        0      54        +0.410       +0.015
-   tied off
-6. Hot islands' resets within 150 um   70     2,384  0        0      54        +0.410       +0.015
-   (final)
-=====================================  =====  =====  =======  =====  ========  ==========  ==========
+=========================================  =====  =====  =======  =====  =======  ===========  =========
+Run                                        Isl.   Added  Resized  Moved  Tree     Shift setup  Hold fast
+                                                                         buffers  slow (ns)    (ns)
+=========================================  =====  =====  =======  =====  =======  ===========  =========
+1. First placement (before review)         69     2,414  11       4      114      n/a          +0.014
+2. Hot islands, buffers at islands         70     2,454  0        0      115      -0.131       +0.015
+3. Buffers beside twins, shared resets     70     2,399  0        0      26       -1.069       +0.018
+4. Reset taps on inner nets                70     2,436  0        0      106      -0.013       +0.015
+5. Reset leaves within 60 um or tied off   70     2,384  0        0      54       +0.410       +0.015
+6. Hot islands' resets within 150 um       70     2,384  0        0      54       +0.410       +0.015
+=========================================  =====  =====  =======  =====  =======  ===========  =========
 
 Setup and hold are the flow's own report of each mode at each corner alone
-(``make fourth-report``); the func-mode setup at the slow corner was +0.033 to
+(``make fourth-report``); the func-mode setup at the slow corner was +0.015 to
 +0.037 ns in every run. The budgets are 3,276 cells added and resized together
 and 2,184 moved (3% and 2% of the third stepping's 109,221 placed instances).
 
@@ -49,22 +45,25 @@ and 2,184 moved (3% and 2% of the third stepping's 109,221 placed instances).
    ran there slowed the whole leaf level below it.
 3. Tree buffers now stand beside the buffer that they copy, and their own
    net carries the wire to the island. The reset tree's leaves near the
-   landing units and their parents are full, so spare flops shared reset
-   buffers up to 1,000 um away; the repair then strung six buffers on such a
-   net and sized its driver down, and the recovery check missed by 1.069 ns.
+   landing units and their parents are full, so spare flops shared clock and
+   reset buffers up to 1,000 um away (26 buffers in all); the repair then
+   strung six buffers on such a reset net and sized its driver down, and the
+   recovery check missed by 1.069 ns. The repair had also moved one start
+   cell (an SRAM's tie cell); start cells are put back before each
+   legalization from this run on.
 4. Each island got its own reset buffer, on inner nets where leaves had no
    room, with the buffers kept from the repair. An existing flop's recovery
    check (``g_landing[3].u_landing.clamp``) then missed by 0.013 ns, as the
    inner nets of its branch had gained loads.
 5. A spare flop now takes a reset leaf with room within 60 um, or has its
-   reset tied off to its island's ``tiehi``; 63 of the 84 spare flops have
-   none. The repair also moved one start cell (an SRAM's tie cell), so
-   start cells are put back before each legalization. Shift-mode setup at
+   reset tied off to its island's ``tiehi``; 64 of the 84 spare flops have
+   none. Shift-mode setup at
    the slow corner is +0.410 ns, against +0.419 ns in the third stepping at
    sign-off.
 6. The fix needs two reset flops beside the configuration port, and the
    nearest spare flop on the reset tree lay 881 um away; the hot islands'
-   flops now take a reset leaf within 150 um. One more flop gained a reset.
+   flops now take a reset leaf within 150 um. One more flop gained a reset
+   (63 tied off).
 
 The final run (``ECO:`` lines of the flow log):
 
@@ -227,3 +226,43 @@ Masks
 
 ``make fifth-masks-self`` shows the comparison failing on a copy with one
 Metal4 wire moved.
+
+``make arrival REVISION=fifth`` finds every sink within 1.9 ps of the fourth
+stepping's arrival (the fix adds loads only on data nets).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/needlefish_na_fifth.toml --record`` on the final
+layout (final DEF SHA-256 ``d6f3fbd0...``), with the inputs of commit
+``16b11c7``: ``SIGNOFF PASS``, 30 checks passed, in 28 minutes.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 29 s
+   PASS  coverage     4 of 4 items passed, 34 s
+   PASS  mutants      2 of 2 items passed, 199 s
+   PASS  equiv        6 of 6 items passed, 281 s
+   PASS  slack        39 of 39 items passed, 297 s
+   PASS  frozen       15 of 15 items passed, 530 s
+   PASS  drc          3 of 3 items passed, 1577 s
+   SIGNOFF PASS needlefish_na_fifth: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The sign-off command counts no cell added, resized, moved or removed and 45
+nets rerouted. Its timing, power (39.60 mW) and drop match the fourth
+stepping's to the reported digits; its timing summary is
+``runs/timing_fifth.rst``. The final netlist is equal to the twice-patched
+RTL (sign-off ``equiv`` and ``make fifth-equiv``).
+
+Not run or left open
+--------------------
+
+- ``make views REVISION=fourth`` writes every view and the spare-cell map,
+  and the map reads back on its own, but the SPEF read-back fails on this
+  layout: the extracted SPEF names more absent instances (spare diodes) than
+  the reader reports before its message limit, and 1,966 spare outputs
+  counted as driving nothing do not close the net count. No manifest was
+  written for the fourth or the fifth stepping.
+- The fix's functions were checked by the bench and by equivalence, not by
+  a gate-level simulation of the fifth stepping's netlist outside the
+  sign-off command's own (``gatesim`` passed in both runs).

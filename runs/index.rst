@@ -83,6 +83,24 @@ Run                              Stage       WNS (ns)  TNS (ns)  Hold (ns)  DRC 
 3. Twin leaf buffers             signed off  +0.115    0         +0.030     pass   1.694       179, 1
 ===============================  ==========  ========  ========  =========  =====  ==========  =====================
 
+The fourth and fifth steppings' runs (``fourth_fifth.rst``): spare cells on
+the third stepping's routed layout, and the metal-only fix on them, with the
+second stepping's constraints. The ECO rows are the flow's own report at each
+corner alone (setup in the functional mode; the shift mode's recovery from
+``rst_n`` decided runs 2 to 5, see the record), and the sign-off rows the
+command's whole runs:
+
+===============================  ==========  ========  ========  =========  =====  ==========  =====================
+Run                              Stage       WNS (ns)  TNS (ns)  Hold (ns)  DRC    Area (mm2)  Cells changed, moved
+===============================  ==========  ========  ========  =========  =====  ==========  =====================
+Fourth 1, before review          ECO         +0.015    0         +0.014     0      n/a         2,425, 4
+Fourth 2, buffers at islands     ECO         +0.027    0         +0.015     0      n/a         2,454, 0
+Fourth 6, final                  ECO         +0.036    0         +0.015     0      1.721       2,384, 0
+Fourth 6, final                  signed off  +0.102    0         +0.016     pass   1.721       2,231, 0
+Fifth, final                     ECO         +0.036    0         +0.015     0      1.721       0, 0
+Fifth, final                     signed off  +0.102    0         +0.016     pass   1.721       0, 0
+===============================  ==========  ========  ========  =========  =====  ==========  =====================
+
 Records: ``sizing.rst`` (queue depth), ``placement.rst`` (floorplan and
 placement), ``cts_route.rst`` (clock tree, reset tree and routing),
 ``signoff_first.rst`` (the first sign-off runs and their fixes),
@@ -93,4 +111,6 @@ ECO plan), ``eco.rst`` (the ECO runs), ``timing_base.rst`` and
 ``timing_eco.rst`` (timing summaries of both revisions, generated from their
 whole runs), ``release.rst`` (the release runs of both configurations), ``compact.rst``
 (the compact derivative's floorplan and runs), ``third.rst`` and
-``timing_third.rst`` (the third stepping's runs and timing summary).
+``timing_third.rst`` (the third stepping's runs and timing summary),
+``fourth_fifth.rst``, ``timing_fourth.rst`` and ``timing_fifth.rst`` (the
+fourth and fifth steppings' runs and timing summaries).

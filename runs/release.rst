@@ -127,3 +127,60 @@ the SHA-256 ``d419f080...`` (base), ``860139b3...`` (second stepping),
 ``85e69b5f...`` (derivative) and ``dddff8c3...`` (third stepping), the first
 three as recorded for releases 1.0 and 1.1. The lock check was not
 applicable in that clone, as before.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the fourth and fifth steppings. Their release runs,
+``signoff run signoff/needlefish_na_fourth.toml --release --out
+build/signoff/needlefish_na_fourth_release`` and the same for
+``needlefish_na_fifth``, judged the layouts of the final runs of
+``fourth_fifth.rst`` at commit ``f23584b``, which holds both records that the
+whole runs had written to ``runs/signoff.csv`` just before. The fourth
+stepping's release run ran beside a rehearsal of CI and took 28 minutes.
+
+===========================  ===========  ============  ==============================================
+Configuration                Commit       Verdict       Checks
+===========================  ===========  ============  ==============================================
+``needlefish_na_fourth``     ``f23584b``  PASS          31 passed; not applicable: rebuilt, levels,
+                                                        faults
+``needlefish_na_fifth``      ``f23584b``  PASS          31 passed; not applicable: rebuilt, levels,
+                                                        faults
+===========================  ===========  ============  ==============================================
+
+The record check passed in both (25 figures within 2% of
+``runs/signoff.csv``). The closing lines::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS needlefish_na_fourth: 31 passed; not applicable: rebuilt, levels, faults
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS needlefish_na_fifth: 31 passed; not applicable: rebuilt, levels, faults
+
+The fifth stepping's release run ran alone and took 28 minutes. Neither
+stepping has a row in ``signoff/pending``.
+
+``make signoff`` on a fresh clone with all six configurations was not run:
+with six whole sign-off runs of about 28 minutes each, one at a time, and
+the builds before them, it takes about three and a half hours, which did not
+fit beside the steppings' own runs. The released configurations' final DEFs
+were rebuilt instead by a rehearsal of CI (``HOME= CI=true bash .ci/run``) on
+a fresh clone at commit ``16b11c7`` with an empty build folder, which ended
+with exit status 0 in 2,220 s (37 minutes, beside the fourth stepping's
+release run) and built all six final DEFs:
+
+===================  ========================
+Revision             Final DEF SHA-256
+===================  ========================
+Base                 ``d419f0804a2ac2b8...``
+Second stepping      ``860139b3a2af455e...``
+Compact derivative   ``85e69b5f3afc226f...``
+Third stepping       ``dddff8c3b18fc1f9...``
+Fourth stepping      ``ab63ebe4a4350e4a...``
+Fifth stepping       ``d6f3fbd0a21449ac...``
+===================  ========================
+
+The first four are as recorded for releases 1.0 to 1.2, and the last two are
+the layouts that the whole and release runs above judged.
