@@ -36,13 +36,21 @@ link_design $design
 set warnings [read_quietly [list read_spef $spef]]
 set strange {}
 set named_diodes {}
+set limited {}
 foreach line $warnings {
     if {[regexp {^\[WARNING STA-16(48|50)\] .* (instance|net) ([^ :]+)[^ ]* not found\.$} $line -> code kind name] &&
         [llength [lmap pattern $diodes {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
         lappend named_diodes $name
+    } elseif {[regexp {^\[WARNING STA-(1648|1650)\] message limit \(\d+\) reached} $line -> code]} {
+        # The reader stops listing a message after 1000, and the spare diodes take it past that. A
+        # missing name that it no longer lists leaves its net unannotated, which the checks below catch.
+        lappend limited STA-$code
     } else {
         lappend strange $line
     }
+}
+if {$limited ne {}} {
+    puts "$check_name: note: the reader stopped listing [join $limited {, }] after its message limit"
 }
 puts "$check_name: [llength [lsort -unique $named_diodes]] antenna diodes named in the SPEF and absent from the netlist"
 none_of $strange "[file tail $spef] read without other warnings" "other warnings reading [file tail $spef]"
@@ -69,7 +77,7 @@ foreach line [split $report "\n"] {
         continue
     }
     # An output on no net at all, as a spare gate's, has nothing to annotate
-    if {[llength $net] == 0} {
+    if {[llength $net] == 0 || $net eq "NULL"} {
         incr open_outputs
         continue
     }
