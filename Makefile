@@ -106,7 +106,7 @@ CI_BASE = placed-report check-floorplan check-floorplan-self early \
 	third-patch-self third third-report third-early third-routed third-equiv \
 	fourth fourth-report fourth-early fourth-routed fourth-equiv \
 	fifth fifth-report fifth-early fifth-routed fifth-equiv fifth-masks fifth-masks-self
-CI_COMPACT = compact-early compact compact-routed compact-checks function unit xcheck
+CI_COMPACT = compact-early compact compact-routed compact-checks function unit xcheck fifth-mutants fifth-mutants-self
 
 .PHONY: ci-base ci-compact
 ci: lock
@@ -284,7 +284,8 @@ FIFTH_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(FIFTH_RESULTS) CHECK
 FIFTH_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/fifth
 FIFTH_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/fifth
 
-.PHONY: fifth-early fifth-routed fifth-equiv fifth-checks fifth-function fifth-masks fifth-masks-self spare-picture
+.PHONY: fifth-early fifth-routed fifth-equiv fifth-checks fifth-function fifth-mutants fifth-mutants-self fifth-masks \
+	fifth-masks-self spare-picture
 
 # Constraints and taps on the layout with the fix connected, before it is routed
 fifth-early: fifth
@@ -314,6 +315,26 @@ fifth-checks: fifth
 # Testbench, coverage and mutants of the twice-patched RTL by the sign-off command
 fifth-function: fifth-sources
 	signoff run $(FIFTH_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# Hand-written mutants of the fix's logic, each run through the fifth bench list and random seed 2
+FIFTH_MUTANTS = bash tools/mutants_run.sh
+FIFTH_MUTANT_ARGS = tests/cases/fifth_bench_runs.txt $(FIFTH_DIR)/rtl $(FIFTH_DIR)/tb nf_config_port.sv
+fifth-mutants: fifth-sources
+	$(FIFTH_MUTANTS) fifth-mutants tests/cases/fifth_mutants.txt $(FIFTH_MUTANT_ARGS) $(BUILD_DIR)/fifth_mutants
+
+# The same check must fail on mutants that change nothing at the ports, and name each survivor
+fifth-mutants-self: fifth-sources
+	@if $(FIFTH_MUTANTS) fifth-mutants-self tests/cases/fifth_mutants_bad.txt $(FIFTH_MUTANT_ARGS) \
+		$(BUILD_DIR)/fifth_mutants_self > $(BUILD_DIR)/fifth_mutants_self.log 2>&1; then \
+		cat $(BUILD_DIR)/fifth_mutants_self.log; \
+		echo "fifth-mutants-self: the check passed mutants that change nothing"; exit 1; \
+	fi; \
+	cat $(BUILD_DIR)/fifth_mutants_self.log; \
+	if ! grep -q '^fifth-mutants-self: survivors: same_index same_revision clear_loses_event seen_reset_one$$' \
+		$(BUILD_DIR)/fifth_mutants_self.log; then \
+		echo "fifth-mutants-self: the check failed, but not on the four survivors"; exit 1; \
+	fi; \
+	echo "fifth-mutants-self: the check failed on the four survivors, as it must"
 
 # Masks that the fix changed: the shapes of each layer against the fourth stepping's
 FIFTH_MASKS = python3 scripts/compare_masks.py --held Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2

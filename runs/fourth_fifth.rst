@@ -254,6 +254,38 @@ stepping's to the reported digits; its timing summary is
 ``runs/timing_fifth.rst``. The final netlist is equal to the twice-patched
 RTL (sign-off ``equiv`` and ``make fifth-equiv``).
 
+Mutants of the fix
+~~~~~~~~~~~~~~~~~~
+
+The sign-off command's default draw puts no mutant into the fix's new logic,
+so ``make fifth-mutants`` runs 24 hand-written ones
+(``tests/cases/fifth_mutants.txt``), each breaking one rule of the interface's
+"Fourth and fifth steppings" section: the revision, which indices count as
+reserved, which words and reads set and clear bit 10, where bits 10 and 20
+stand, when STATE[20] is sampled and from which units, whether a STATE read
+clears SATURATED, and the reserved response. Each is run through the fifth
+bench list and random seed 2 (13 runs) in the simulator until one fails. Run
+on the twice-patched copies of commit ``41f0390``'s sources, 28 s:
+
+.. code-block:: text
+
+   fifth-mutants: unchanged sources pass 13 runs
+   fifth-mutants: set_by_other_error             killed by +test=config +seed=1
+   fifth-mutants: 24 of 24 mutants killed
+   fifth-mutants: PASS
+
+The other 23 fall to ``+test=fifth``. Two more mutants survive every run, and
+reading the RTL shows why no run can kill them (no tool proved it):
+``clear_loses_event`` drops a reserved word's event when a clearing ERRORS
+read loads at the same edge, which never happens, since a take needs
+``cfg_ready`` and ``cfg_ready`` is low while ``status_second`` (and so
+``rsp_load``) is high; ``seen_reset_one`` starts ``saturated_seen`` at 1,
+which no response shows, since every STATE response is loaded two edges after
+the take that reloads it. With two that only restate a value, they are the
+bad input of ``make fifth-mutants-self``, which fails on all four survivors
+as it must. A list text found other than once and a mutant that does not
+build were each seen to stop the check with a failure.
+
 Not run or left open
 --------------------
 
