@@ -265,7 +265,7 @@ reserved, which words and reads set and clear bit 10, where bits 10 and 20
 stand, when STATE[20] is sampled and from which units, whether a STATE read
 clears SATURATED, and the reserved response. Each is run through the fifth
 bench list and random seed 2 (13 runs) in the simulator until one fails. Run
-on the twice-patched copies of commit ``41f0390``'s sources, 28 s:
+at commit ``ea68f74`` on the twice-patched copies, in 19 s:
 
 .. code-block:: text
 
