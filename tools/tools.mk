@@ -315,6 +315,40 @@ fifth-synth: fifth-sources
 		grep -E '^(cells|registers|area) ' $(FIFTH_SYNTH_DIR)/synth.log; \
 	fi
 
+# A mutant of the fix's logic proved equal to the twice-patched RTL: its copies are synthesized and
+# given to the equivalence check as both netlists (MUTANT from MUTANT_LIST; a killable one must fail)
+MUTANT_LIST ?= $(PROJECT_DIR)/tests/cases/fifth_mutants_bad.txt
+MUTANT ?= clear_loses_event
+FIFTH_MUTANT_DIR = $(BUILD_DIR)/fifth_mutant_equiv/$(MUTANT)
+.PHONY: fifth-mutant-equiv fifth-mutant-equiv-self
+fifth-mutant-equiv: fifth-sources
+	@set -o pipefail && rm -rf $(FIFTH_MUTANT_DIR) && mkdir -p $(FIFTH_MUTANT_DIR)/rtl $(FIFTH_MUTANT_DIR)/synth && \
+	cp $(FIFTH_RTL) $(FIFTH_MUTANT_DIR)/rtl/ && \
+	python3 $(PROJECT_DIR)/scripts/apply_mutant.py $(MUTANT_LIST) $(MUTANT) $(FIFTH_RTL_DIR)/nf_config_port.sv \
+		$(FIFTH_MUTANT_DIR)/rtl/nf_config_port.sv && \
+	if ! PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+		$(SYNTHESIS) $(TOOLS_DIR)synth.tcl $(QUEUE_ENTRIES) $(FIFTH_MUTANT_DIR)/synth $(FLOW_SDC) \
+		$(addprefix $(FIFTH_MUTANT_DIR)/rtl/,$(notdir $(FIFTH_RTL))) > $(FIFTH_MUTANT_DIR)/synth/synth.log 2>&1; then \
+		echo "fifth-mutant-equiv: synthesis of $(MUTANT) failed, see $(FIFTH_MUTANT_DIR)/synth/synth.log"; exit 1; \
+	fi
+	EQUIV_DIR=$(FIFTH_MUTANT_DIR)/equiv EQUIV_RTL="$(FIFTH_RTL)" EQUIV_SDC=$(FLOW_SDC) \
+	EQUIV_QUEUE_ENTRIES=$(QUEUE_ENTRIES) EQUIV_SYNTH=$(FIFTH_MUTANT_DIR)/synth/needlefish_na.v \
+	EQUIV_LAST=$(FIFTH_MUTANT_DIR)/synth/needlefish_na.v EQUIV_LIBS="$(KIT_LIBS)" EQUIV_BUDGET=1800 \
+	EQUIV_THREADS=$(CHECK_THREADS) bash $(TOOLS_DIR)equiv.sh
+
+# The same proof must fail on a mutant that the bench kills
+fifth-mutant-equiv-self: fifth-sources
+	@if $(MAKE) --no-print-directory fifth-mutant-equiv MUTANT_LIST=$(PROJECT_DIR)/tests/cases/fifth_mutants.txt \
+		MUTANT=revision_1 > $(BUILD_DIR)/fifth_mutant_equiv_self.log 2>&1; then \
+		cat $(BUILD_DIR)/fifth_mutant_equiv_self.log; \
+		echo "fifth-mutant-equiv-self: mutant revision_1 was proved equal"; exit 1; \
+	fi; \
+	grep -E '^(FAIL|pass|equiv:.*Verdict|[0-9]+ passed)' $(BUILD_DIR)/fifth_mutant_equiv_self.log; \
+	if ! grep -q '^0 passed, 2 failed$$' $(BUILD_DIR)/fifth_mutant_equiv_self.log; then \
+		echo "fifth-mutant-equiv-self: the check failed, but not by two failed proofs"; exit 1; \
+	fi; \
+	echo "fifth-mutant-equiv-self: mutant revision_1 failed both proofs, as it must"
+
 fifth_inputs = $(PROJECT_DIR)/eco/fifth/eco.tcl $(PROJECT_DIR)/eco/fifth/fix.tcl $(PROJECT_DIR)/eco/fifth/config.mk \
 	$(PROJECT_DIR)/scripts/held_route.tcl $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc
 
