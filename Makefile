@@ -106,7 +106,8 @@ CI_BASE = placed-report check-floorplan check-floorplan-self early \
 	third-patch-self third third-report third-early third-routed third-equiv \
 	fourth fourth-report fourth-early fourth-routed fourth-equiv \
 	fifth fifth-report fifth-early fifth-routed fifth-equiv fifth-masks fifth-masks-self
-CI_COMPACT = compact-early compact compact-routed compact-checks function unit xcheck fifth-mutants fifth-mutants-self
+CI_COMPACT = compact-early compact compact-routed compact-checks function unit xcheck \
+	fifth-mutants fifth-mutants-self fifth-mutant-equiv fifth-mutant-equiv-self
 
 .PHONY: ci-base ci-compact
 ci: lock

@@ -275,16 +275,25 @@ at commit ``ea68f74`` on the twice-patched copies, in 19 s:
    fifth-mutants: PASS
 
 The other 23 fall to ``+test=fifth``. Two more mutants survive every run, and
-reading the RTL shows why no run can kill them (no tool proved it):
-``clear_loses_event`` drops a reserved word's event when a clearing ERRORS
-read loads at the same edge, which never happens, since a take needs
-``cfg_ready`` and ``cfg_ready`` is low while ``status_second`` (and so
-``rsp_load``) is high; ``seen_reset_one`` starts ``saturated_seen`` at 1,
-which no response shows, since every STATE response is loaded two edges after
-the take that reloads it. With two that only restate a value, they are the
-bad input of ``make fifth-mutants-self``, which fails on all four survivors
-as it must. A list text found other than once and a mutant that does not
-build were each seen to stop the check with a failure.
+reading the RTL shows why no run can kill them: ``clear_loses_event`` drops a
+reserved word's event when a clearing ERRORS read loads at the same edge,
+which never happens, since a take needs ``cfg_ready`` and ``cfg_ready`` is low
+while ``status_second`` (and so ``rsp_load``) is high; ``seen_reset_one``
+starts ``saturated_seen`` at 1, which no response shows, since every STATE
+response is loaded two edges after the take that reloads it. With two that
+only restate a value, they are the bad input of ``make fifth-mutants-self``,
+which fails on all four survivors as it must. A list text found other than
+once and a mutant that does not build were each seen to stop the check with a
+failure.
+
+``make fifth-mutant-equiv`` synthesizes the copies with
+``clear_loses_event`` and proves the netlist equal to the twice-patched RTL
+(both proofs pass, 1 min 17 s, at ``db469de``); ``make
+fifth-mutant-equiv-self`` runs the same on ``revision_1`` and both proofs
+fail, as they must (4 min). For ``seen_reset_one`` the equivalence check
+ended undecided, in its one-way mode (1,800 s budget) and in its mode from
+reset with ``rst_n`` named (1,500 s budget), so that mutant's equivalence
+rests on the reading above alone.
 
 Not run or left open
 --------------------
