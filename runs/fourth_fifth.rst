@@ -291,9 +291,10 @@ failure.
 (both proofs pass, 1 min 17 s, at ``db469de``); ``make
 fifth-mutant-equiv-self`` runs the same on ``revision_1`` and both proofs
 fail, as they must (4 min). For ``seen_reset_one`` the equivalence check
-ended undecided, in its one-way mode (1,800 s budget) and in its mode from
-reset with ``rst_n`` named (1,500 s budget), so that mutant's equivalence
-rests on the reading above alone.
+ended undecided in its one-way mode (no relation between the registers found
+after 886 s) and in its mode from reset with ``rst_n`` named (its search used
+up its share at 1,132 s of a 1,500 s budget), both run by hand, so that
+mutant's equivalence rests on the reading above alone.
 
 Not run or left open
 --------------------
