@@ -162,14 +162,24 @@ The record check passed in both (25 figures within 2% of
 The fifth stepping's release run ran alone and took 28 minutes. Neither
 stepping has a row in ``signoff/pending``.
 
-``make signoff`` on a fresh clone with all six configurations was not run:
-with six whole sign-off runs of about 28 minutes each, one at a time, and
-the builds before them, it takes about three and a half hours, which did not
-fit beside the steppings' own runs. The released configurations' final DEFs
-were rebuilt instead by a rehearsal of CI (``HOME= CI=true bash .ci/run``) on
-a fresh clone at commit ``16b11c7`` with an empty build folder, which ended
-with exit status 0 in 2,220 s (37 minutes, beside the fourth stepping's
-release run) and built all six final DEFs:
+``make signoff`` on a fresh clone at commit ``28cd9cb`` (``git clone`` of
+the repository, an empty build folder, then ``make signoff``) built all six
+revisions from the RTL to GDS, ran the project's checks on each, and ran the
+six configurations one at a time. Each gave ``SIGNOFF PASS`` with its record
+check within 2% of ``runs/signoff.csv``, and the command ended with exit
+status 0 in 12,542 s (the builds took 61 minutes and each whole run 19
+to 30, by the times of its run folders). The lock check was not applicable
+in that clone, as before. The closing lines of the six runs::
+
+    SIGNOFF PASS needlefish_na: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_na_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_na_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_na_third: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_na_fourth: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_na_fifth: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with record checks of 24, 25, 24, 25, 25 and 25 figures. The six final DEFs
+that it built:
 
 ===================  ========================
 Revision             Final DEF SHA-256
@@ -181,6 +191,11 @@ Third stepping       ``dddff8c3b18fc1f9...``
 Fourth stepping      ``ab63ebe4a4350e4a...``
 Fifth stepping       ``d6f3fbd0a21449ac...``
 ===================  ========================
+
+A rehearsal of CI (``HOME= CI=true bash .ci/run``) on a fresh clone at commit
+``16b11c7`` with an empty build folder had already ended with exit status 0
+in 2,220 s (37 minutes, beside the fourth stepping's release run) and built
+the same six final DEFs.
 
 The first four are as recorded for releases 1.0 to 1.2, and the last two are
 the layouts that the whole and release runs above judged.
