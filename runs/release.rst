@@ -197,5 +197,13 @@ A rehearsal of CI (``HOME= CI=true bash .ci/run``) on a fresh clone at commit
 in 2,220 s (37 minutes, beside the fourth stepping's release run) and built
 the same six final DEFs.
 
+A later rehearsal of CI on a fresh clone at commit ``398f13a``, which adds the
+fifth stepping's mutant check, the equivalence proof of a mutant and their
+self-tests, ended with exit status 0 in 2,404 s (40 minutes, alone) and built
+the same six final DEFs. A first try at that commit stopped when the disk was
+full (``No space left on device`` as the third stepping's DEF was written,
+beside the clone of the ``make signoff`` run); it passed once that clone's
+build folder was removed.
+
 The first four are as recorded for releases 1.0 to 1.2, and the last two are
 the layouts that the whole and release runs above judged.
