@@ -1,0 +1,78 @@
+# Needlefish-NA low-power revision limits
+# Register-set revision 2 in a new mask set, a drop-in for the base revision, at a lower power budget
+kind = "block"
+kit = "ihp-sg13g2"
+
+# ceiling at twice the planned 100,000 instances
+cells = 200000
+
+# 0.8 ns transition on core nets, as in the second stepping
+[timing]
+max_slew_ns = 0.8
+max_delay_ns = 8.0
+
+# functional clock on port clk, hold uncertainty of the second stepping
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.06, 0.24]
+
+# scan shift clock on port clk
+[[timing.clock]]
+name = "shift_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.06, 0.24]
+
+# drain ports, and the floor for every port
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# west event ports
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+# configuration response channel
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+# scan ports against the shift clock
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+# sustained landing of four counter words a cycle
+[[goal]]
+figure = "bench_landing_words_per_cycle"
+min = 4.0
+
+# the base revision's outline: a drop-in replacement for it
+[[goal]]
+figure = "die_area_um2"
+max = 5640000
+
+# power budget of the low-power part on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 35.0
