@@ -727,3 +727,139 @@ exception; a path that a metal-only fix cannot close is to be redesigned in
 the patch. ``make arrival`` compares every clock sink's arrival at the slow
 and fast corners between an ECO's start and its result, for the third, fourth
 and fifth steppings.
+
+Low-power revision
+------------------
+
+The low-power revision is a new mask set that carries register-set revision
+2, the fifth stepping's function, with spare cells designed in. It is a
+drop-in for the base revision: the same outline (1877.28 x 3003.65 um), pins
+and pin order, at the second stepping's constraints (0.06 ns hold
+uncertainty, 0.8 ns transition). Its power on the workload
+(``+test=workload +seed=1``, the whole run at 8.0 ns, typical corner) must be
+at most 35.0 mW, against 39.60 mW for the fifth stepping and 38.25 mW for
+the base. Its RTL is kept as a source tree of its own (``lp/rtl``).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of the fifth stepping and the base, by the sign-off command's
+classes and by unit, is in the power record of the runs
+(``scripts/power_breakdown.py`` on each run's per-instance table). In short,
+of the fifth stepping's 39.60 mW:
+
+=================================  =========  ========================================
+Part                               mW         Note
+=================================  =========  ========================================
+Counter SRAMs                      15.05      8 macros, about 3,930 reads and 4,440
+                                              writes each in the 9,601 cycles
+Landing-unit flops                 9.24       10,360 flops, 451 of them on the
+                                              free-running clock (2.37 mW)
+Clock-tree buffers                 8.95       2,620 buffers, of which 329 see every
+                                              edge (5.73 mW) and 618 the landing
+                                              pipelines' gated edges (3.14 mW)
+Other flops                        2.33       2,022 flops, spares not counted
+Spare cells                        1.08       84 spare flops on free-running leaves
+Clock gates                        0.78       357 gates, every one clocked every edge
+Logic                              2.13       port, repair and hold buffers included
+Routing SRAMs                      0.05       4 macros
+=================================  =========  ========================================
+
+A free-running flop costs about 5.3 uW, one behind a gate that opens in a
+third of the cycles about 1.9 uW and one behind a closed gate nothing. The
+combinational logic, data switching included, is about 2 mW of the whole, so
+operand isolation has little to take. The counter SRAMs' accesses are what
+the function needs: on the workload a read hits a word with a write in flight
+0 or 1 times in 3,930 reads per unit, and a write leaves its word unchanged 15
+to 83 times (the drains of words that hold zero).
+
+Note that the sign-off figure takes an SRAM's clock energy, which its Liberty
+view gives for each state of MEN, REN and WEN, as if those enables were
+independent, so a write (MEN and WEN, one signal, high in 44% of the cycles)
+is counted in 19% of them. Counted access by access, the counter SRAMs draw
+34.3 mW on the workload, not 15.05 mW. A saving in accesses lowers both
+figures.
+
+Power plan
+~~~~~~~~~~
+
+The savings below add up to 5.8 mW, which brings the fifth stepping's 39.60
+mW to about 33.8 mW, 1.2 mW inside the budget.
+
+====  =====================================  ==============================  ========  ==========================  ==========================================
+No.   Saving                                 Cause in the breakdown          Estimate  Cost in area and timing     Risk to the function
+====  =====================================  ==============================  ========  ==========================  ==========================================
+P1    Load each lane's group registers of    The 1,152 group registers are   2.4 mW    3 clock gates more in each  A group register keeps a stale value while
+      the combine stage behind a gate of     clocked whenever any lane pops  (2.1 to   unit. The enable is         its valid bit is low, so the state mapping
+      its own, enabled by that lane's head   (2.84 mW), while the workload   2.9)      simpler than before.        changes. Covered by the lock-step test and
+                                             feeds each unit from one lane.                                        mutants.
+P2    Gate each landing unit's clock near    451 free-running flops (2.37    2.0 mW    8 gates and about 40 gates  A missing term stops a clear, a drain, a
+      the root of its subtree, open while    mW), 240 gates' clock pins      (1.5 to   of enable logic a unit. The ready change or a bypass. The state mapping
+      the unit holds or receives work        (0.53 mW) and their part of     2.6)      enable takes the crossbar   is kept, so the change is proved equal.
+                                             the every-edge tree run in                and the drain request, and
+                                             every cycle. A unit is busy in            its gate's clock leads the
+                                             48% of the workload's cycles.             unit's by up to 1 ns.
+P3    Clock each island's spare flops        84 spare flops on free-running  0.9 mW    One gate an island instead  A fix must re-tie the gate's enable by
+      through a spare gate whose enable      leaves, with their leaf                   of new leaf buffers.        metal, and scan still shifts the flops.
+      a tie holds off                        buffers (1.08 mW)
+P4    Build the tree for power: unit gates   329 every-edge buffers (5.73    0.5 mW    None expected. Insertion    None.
+      at the centroid of their subtree,      mW) for about 1,235 sinks       (0.3 to   and skew stay at their
+      gates beside their sinks, no balance                                   0.8)      targets.
+      buffers beyond the skew bound
+====  =====================================  ==============================  ========  ==========================  ==========================================
+
+Judged and not taken:
+
+- Skipping the SRAM read of a word whose write is still in flight. It saves
+  nothing on the workload (0 or 1 read in 3,930 per unit), and it would put a
+  9-bit compare into the read enable.
+- Skipping the write of an unchanged word. It saves at most 83 of 4,440
+  writes in a unit, about 0.1 mW, for a 32-bit compare in the write enable.
+- Moving the clear onto a drain's access. A drain already clears its word in
+  its own write, and the clear after reset is what makes every counter zero.
+- Operand isolation in front of the saturating adders and the bypass
+  multiplexer. Their inputs come from registers that load only with a valid
+  operation, and all the combinational logic draws about 2 mW.
+- Changing the queue depth. Queue entries sit behind closed gates for most of
+  the workload, so the depth of 10 costs area but little power.
+
+Glitch power is not in the sign-off figure, since the activity comes from a
+simulation without cell delays.
+
+Power logic
+~~~~~~~~~~~
+
+The revision's RTL is the twice-patched RTL (the third and fifth steppings'
+patches on the frozen RTL) with two changes in the landing unit, P1 and P2.
+
+P1 splits the combine stage's clock gate into one gate a lane. The group
+registers of lane j (address, even and odd sums, count) load at a pop in which
+lane j has a head, where before they loaded at every pop with any head. A lane
+without a head makes no group (its valid bit is cleared as before), so its
+registers are never read while they hold the older value.
+
+P2 adds a gate in front of the whole landing unit, at the root of its clock
+subtree. Every register of the unit and every gate inside it takes its clock
+from this gate, except the drain request's own registers, which stay on the
+unit's input clock so that a request is captured in the cycle in which it
+arrives. The gate is open in a cycle in which any of these holds:
+
+- an operation arrives on any lane (``lane_valid``), or a lane holds one;
+- a lane's ready registers have not both settled high;
+- the combine stage holds a group or the queue holds an entry;
+- the read, write or bypass stage holds a valid operation;
+- a drain request is registered or its data is being returned;
+- the counter clear has not finished;
+- the saturation flag is set.
+
+In every other cycle no register of the unit would change, so P2 keeps the
+state exactly and is proved equal to the twice-patched RTL. P1 changes the
+state of registers that are not read, so the bench, a lock-step test against
+the twice-patched RTL and mutants carry it. The drain request is captured on
+the unit's input clock, and the gate opens at the next edge, in time for the
+issue stage, so no input port reaches a gate's enable.
+
+Scan shift opens every gate (``scan_en`` on SCE), so the chains see the same
+flops. Reset is asynchronous and needs no clock. In the spare-cell islands a
+spare gate, whose enable a tie holds low, clocks the island's spare flops, so
+they draw no clock power until a fix re-ties the enable by metal.
