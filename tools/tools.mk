@@ -151,7 +151,14 @@ placed-report: place
 
 # Timing, clock tree and hold cells of one stage, in each mode at each corner alone
 REPORT_STAGE ?= 6_final
-layout-report:
+
+# Find the stage target whose result carries the REPORT_STAGE stem
+REPORT_STAGE_TARGET = $(strip $(foreach stage,$(LAYOUT_STAGES),$(if $(filter $(REPORT_STAGE),$(basename $($(stage)_result))),$(stage))))
+ifeq ($(REPORT_STAGE_TARGET),)
+$(error REPORT_STAGE must be one of $(foreach stage,$(LAYOUT_STAGES),$(basename $($(stage)_result))), not '$(REPORT_STAGE)')
+endif
+
+layout-report: $(REPORT_STAGE_TARGET)
 	for mode in func shift; do for corner in slow fast; do \
 		$(LAYOUT) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_layout.tcl REPORT_STAGE=$(REPORT_STAGE) CORNERS=$$corner \
 			REPORT_SDC=$(LAYOUT_SDC_DIR)/$$mode.sdc RUN_LOG_NAME_STEM=$(REPORT_STAGE)_$${mode}_$$corner || exit 1; \
