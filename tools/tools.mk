@@ -49,12 +49,14 @@ ROUTER_CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 s
 
 # The flow takes the netlist as given; -o on both keeps it from synthesizing again.
 # BASE_LAYOUT runs the flow with the base's settings, which the second stepping's ECO also uses.
-BASE_LAYOUT = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
+# Run the flow -j1 whatever -j the project's make has: its do- step targets carry no order among
+# themselves, so a shared job slot would start a step beside the one whose result it reads.
+BASE_LAYOUT = $(MAKE) --no-print-directory -j1 -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
 	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) \
 	CTS_ARGS="$(ROUTER_CTS_ARGS)" \
 	-o $(BASE_RESULTS)/1_2_yosys.v -o $(BASE_RESULTS)/1_2_yosys.sdc
-LAYOUT = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
+LAYOUT = $(MAKE) --no-print-directory -j1 -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_CONFIG) FLOW_VARIANT=$(LAYOUT_VARIANT) WORK_HOME=$(LAYOUT_DIR) \
 	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) \
 	CTS_ARGS="$(ROUTER_CTS_ARGS)" \
