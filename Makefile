@@ -389,12 +389,16 @@ loop-report:
 		openroad -no_init -exit -threads 4 -log $(LOOP_DIR)/loop.log scripts/report_loop.tcl | grep '^Loop:'
 
 # Whole sign-off of every revision: each layout to GDS, the project's checks, then the command
+# Build its prerequisites one at a time in the order listed, even under -j. The checks reach the layout
+# folders through sub-makes and files that make cannot order against the stage runs, and the compact
+# sub-make runs -j1 for the same reason.
+.NOTPARALLEL: signoff
 signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells xcheck scan-shift equiv \
 		eco-limits eco eco-report eco-routed eco-equiv eco-checks \
 		third third-report third-routed third-equiv third-checks \
 		fourth fourth-report fourth-routed fourth-equiv fourth-checks \
 		fifth fifth-report fifth-routed fifth-equiv fifth-checks fifth-masks
-	$(MAKE) --no-print-directory compact compact-routed compact-checks
+	$(MAKE) --no-print-directory -j1 compact compact-routed compact-checks
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF_CONFIG)
 	signoff run $(COMPACT_SIGNOFF_CONFIG)
