@@ -48,13 +48,23 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(addprefix --config ,$(LAY
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
+# Largest difference in scan chain length of each revision, as the check measured it on the final DEFs
+# of release 1.3 (runs/release.rst). The flow balances the chains to within one flop, and the third
+# and fourth steppings stitched each new flop into the nearest chain.
+CHAIN_SPREAD_base = 1
+CHAIN_SPREAD_compact = 1
+CHAIN_SPREAD_eco = 1
+CHAIN_SPREAD_third = 10
+CHAIN_SPREAD_fourth = 16
+CHAIN_SPREAD_fifth = 16
+
 check-floorplan: $(PLACED_DEF)
-	$(FLOORPLAN_CHECK) --def $(PLACED_DEF)
+	$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --max-spread $(CHAIN_SPREAD_$(LAYOUT_VARIANT))
 
 # Show the floorplan check failing on a DEF with one event pin moved east
 check-floorplan-self: $(PLACED_DEF)
 	python3 scripts/make_bad_def.py $(PLACED_DEF) $(BUILD_DIR)/bad_pin.def
-	if $(FLOORPLAN_CHECK) --def $(BUILD_DIR)/bad_pin.def; then \
+	if $(FLOORPLAN_CHECK) --def $(BUILD_DIR)/bad_pin.def --max-spread $(CHAIN_SPREAD_$(LAYOUT_VARIANT)); then \
 		echo "check-floorplan-self: the check passed a bad DEF"; exit 1; \
 	else \
 		echo "check-floorplan-self: the check failed the bad DEF, as it must"; \
@@ -105,7 +115,7 @@ CI_BASE = placed-report check-floorplan check-floorplan-self early \
 	eco-limits eco-limits-self eco eco-report eco-routed eco-equiv eco-checks \
 	third-patch-self third third-report third-early third-routed third-equiv \
 	fourth fourth-report fourth-early fourth-routed fourth-equiv \
-	fifth fifth-report fifth-early fifth-routed fifth-equiv fifth-masks fifth-masks-self
+	fifth fifth-report fifth-early fifth-routed fifth-equiv fifth-masks fifth-masks-self fifth-floorplan-self
 CI_COMPACT = compact-early compact compact-routed compact-checks function unit xcheck \
 	fifth-mutants fifth-mutants-self fifth-mutant-equiv fifth-mutant-equiv-self
 
@@ -147,7 +157,7 @@ compact-checks:
 	$(COMPACT) CHECK_STAGE=6_final compact-floorplan-final
 
 compact-floorplan-final: $(CHECK_DEF)
-	$(FLOORPLAN_CHECK) --def $(CHECK_DEF)
+	$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --max-spread $(CHAIN_SPREAD_compact)
 
 # Second stepping: the project's checks on the ECO layout, against its own constraints
 ECO_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(BUILD_DIR)/checks_eco CLOCK_MAX_SLEW=0.8
@@ -187,7 +197,7 @@ eco-limits-self:
 # The SRAM placement, clocks, hold cells and scan chains of the ECO layout
 eco-checks: eco
 	$(ECO_CHECKS) check-clocks check-hold-cells scan-shift
-	$(FLOORPLAN_CHECK) --def $(BUILD_DIR)/checks_eco/layout/6_final/needlefish_na.def
+	$(FLOORPLAN_CHECK) --def $(BUILD_DIR)/checks_eco/layout/6_final/needlefish_na.def --max-spread $(CHAIN_SPREAD_eco)
 
 # Third stepping: the project's checks on its layout, against the second stepping's constraints
 # and the patched RTL
@@ -234,7 +244,7 @@ third-equiv: third
 # Clocks, hold cells, scan shift through the new chain lengths and the floorplan targets
 third-checks: third
 	$(THIRD_CHECKS) check-clocks check-hold-cells scan-shift
-	$(FLOORPLAN_CHECK) --def $(THIRD_CHECKS_DIR)/layout/6_final/needlefish_na.def --added-flops $(THIRD_ADDED_FLOPS)
+	$(FLOORPLAN_CHECK) --def $(THIRD_CHECKS_DIR)/layout/6_final/needlefish_na.def --max-spread $(CHAIN_SPREAD_third)
 
 # Testbench, coverage and mutants of the patched RTL by the sign-off command
 third-function: third-sources
@@ -273,8 +283,7 @@ fourth-equiv: fourth third-synth
 # Clocks, hold cells, scan shift through the chains with the spare flops, and the floorplan targets
 fourth-checks: fourth
 	$(FOURTH_CHECKS) check-clocks check-hold-cells scan-shift
-	$(FLOORPLAN_CHECK) --def $(FOURTH_CHECKS_DIR)/layout/6_final/needlefish_na.def \
-		--added-flops $$(( $(THIRD_ADDED_FLOPS) + $$(grep -c '^ *- spare_i[0-9]*_sdfrbpq_1_[0-9]* sg13g2_sdfrbpq' $(FOURTH_RESULTS)/6_final.def) ))
+	$(FLOORPLAN_CHECK) --def $(FOURTH_CHECKS_DIR)/layout/6_final/needlefish_na.def --max-spread $(CHAIN_SPREAD_fourth)
 
 # Fifth stepping: the project's checks on its layout, against the second stepping's constraints and
 # the twice-patched RTL
@@ -285,8 +294,8 @@ FIFTH_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(FIFTH_RESULTS) CHECK
 FIFTH_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/fifth
 FIFTH_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/fifth
 
-.PHONY: fifth-early fifth-routed fifth-equiv fifth-checks fifth-function fifth-mutants fifth-mutants-self fifth-masks \
-	fifth-masks-self spare-picture
+.PHONY: fifth-early fifth-routed fifth-equiv fifth-checks fifth-floorplan-self fifth-function fifth-mutants \
+	fifth-mutants-self fifth-masks fifth-masks-self spare-picture
 
 # Constraints and taps on the layout with the fix connected, before it is routed
 fifth-early: fifth
@@ -310,8 +319,22 @@ fifth-equiv: fifth fifth-synth
 # Clocks, hold cells, scan shift and the floorplan targets, as in the fourth stepping
 fifth-checks: fifth
 	$(FIFTH_CHECKS) check-clocks check-hold-cells scan-shift
-	$(FLOORPLAN_CHECK) --def $(FIFTH_CHECKS_DIR)/layout/6_final/needlefish_na.def \
-		--added-flops $$(( $(THIRD_ADDED_FLOPS) + $$(grep -c '^ *- spare_i[0-9]*_sdfrbpq_1_[0-9]* sg13g2_sdfrbpq' $(FIFTH_RESULTS)/6_final.def) ))
+	$(FLOORPLAN_CHECK) --def $(FIFTH_CHECKS_DIR)/layout/6_final/needlefish_na.def --max-spread $(CHAIN_SPREAD_fifth)
+
+# Show the floorplan check failing on the fifth stepping's final DEF with two flops moved from its
+# shortest chain to its longest, and on nothing else
+FIFTH_BAD_CHAINS = $(FIFTH_CHECKS_DIR)/bad/chains
+fifth-floorplan-self: fifth
+	mkdir -p $(FIFTH_CHECKS_DIR)/bad
+	python3 scripts/make_bad_def.py --restitch 2 $(FIFTH_RESULTS)/6_final.def $(FIFTH_BAD_CHAINS).def
+	@if $(FLOORPLAN_CHECK) --def $(FIFTH_BAD_CHAINS).def --max-spread $(CHAIN_SPREAD_fifth) > $(FIFTH_BAD_CHAINS).log; then \
+		echo "fifth-floorplan-self: the check passed unbalanced chains"; exit 1; \
+	fi; \
+	grep '^chain lengths\|^FAIL\|failed$$' $(FIFTH_BAD_CHAINS).log; \
+	if [ "$$(grep -c '^FAIL' $(FIFTH_BAD_CHAINS).log)" != 1 ] || ! grep -q '^FAIL  chain lengths' $(FIFTH_BAD_CHAINS).log; then \
+		echo "fifth-floorplan-self: the check failed, but not on the chain spread alone"; exit 1; \
+	fi; \
+	echo "fifth-floorplan-self: the check failed the unbalanced chains, as it must"
 
 # Testbench, coverage and mutants of the twice-patched RTL by the sign-off command
 fifth-function: fifth-sources

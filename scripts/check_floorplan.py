@@ -114,6 +114,64 @@ def read_def(path):
     return layout
 
 
+def trace_chains(layout):
+    components = layout["components"]
+    net_of = {}
+    for net, pins in layout["nets"].items():
+        for inst, pin in pins:
+            net_of.setdefault((inst, pin), net)
+
+    def next_flops(net, seen):
+        found = []
+        for inst, pin in layout["nets"].get(net, []):
+            master = components.get(inst, ("",))[0]
+            if pin == "SCD" and master in SCAN_CELLS:
+                found.append(inst)
+            elif PASS_THROUGH.match(master) and pin == "A" and inst not in seen:
+                seen.add(inst)
+                output = net_of.get((inst, "Y" if "_inv_" in master else "X"))
+                if output:
+                    found.extend(next_flops(output, seen))
+        return found
+
+    port_net = {}
+    for net, pins in layout["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_net[pin] = net
+
+    # Follow each chain from scan_in through buffers and delay cells, flop by flop
+    chains, on_chain, problems = [], set(), []
+    for chain in range(CHAINS):
+        flops = next_flops(port_net.get(f"scan_in[{chain}]", ""), set())
+        order = []
+        while len(flops) == 1 and flops[0] not in on_chain:
+            order.append(flops[0])
+            on_chain.add(flops[0])
+            flops = next_flops(net_of.get((flops[0], "Q"), ""), set())
+        last = order[-1] if order else None
+
+        # Check that its last flop reaches scan_out
+        ending = net_of.get((last, "Q"), "") if last else ""
+        reaches_out = False
+        stack, seen = [ending], set()
+        while stack:
+            net = stack.pop()
+            for inst, pin in layout["nets"].get(net, []):
+                if inst == "PIN" and pin == f"scan_out[{chain}]":
+                    reaches_out = True
+                master = components.get(inst, ("",))[0]
+                if PASS_THROUGH.match(master) and pin == "A" and inst not in seen:
+                    seen.add(inst)
+                    stack.append(net_of.get((inst, "Y" if "_inv_" in master else "X"), ""))
+        if not reaches_out or len(flops) > 1:
+            problems.append(f"chain {chain} does not end on scan_out[{chain}]")
+        if last and re.search(r"u_reset_sync\.stage1", last):
+            problems.append(f"chain {chain} ends on the synchronizer's first stage")
+        chains.append(order)
+    return chains, problems
+
+
 def overlap(a, b):
     return min(a[2], b[2]) > max(a[0], b[0]) and min(a[3], b[3]) > max(a[1], b[1])
 
@@ -126,8 +184,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--fastroute", required=True)
-    parser.add_argument("--added-flops", type=int, default=0,
-                        help="scan flops that an ECO stitched into the nearest chains after the flow")
+    parser.add_argument("--max-spread", type=int, required=True,
+                        help="largest length difference between two scan chains")
     args = parser.parse_args()
 
     settings = {}
@@ -260,60 +318,14 @@ def main():
     check(not stray, f"signal wires only on Metal1 to Metal5 ({', '.join(stray) or 'none elsewhere'})")
 
     # Scan chains
-    net_of = {}
-    for net, pins in layout["nets"].items():
-        for inst, pin in pins:
-            net_of.setdefault((inst, pin), net)
-    def next_flops(net, seen):
-        found = []
-        for inst, pin in layout["nets"].get(net, []):
-            master = components.get(inst, ("",))[0]
-            if pin == "SCD" and master in SCAN_CELLS:
-                found.append(inst)
-            elif PASS_THROUGH.match(master) and pin == "A" and inst not in seen:
-                seen.add(inst)
-                output = net_of.get((inst, "Y" if "_inv_" in master else "X"))
-                if output:
-                    found.extend(next_flops(output, seen))
-        return found
-    port_net = {}
-    for net, pins in layout["nets"].items():
-        for inst, pin in pins:
-            if inst == "PIN":
-                port_net[pin] = net
-    lengths, on_chain, problems = [], set(), []
-    for chain in range(CHAINS):
-        flops = next_flops(port_net.get(f"scan_in[{chain}]", ""), set())
-        length = 0
-        last = None
-        while len(flops) == 1 and flops[0] not in on_chain:
-            last = flops[0]
-            on_chain.add(last)
-            length += 1
-            flops = next_flops(net_of.get((last, "Q"), ""), set())
-        ending = net_of.get((last, "Q"), "") if last else ""
-        reaches_out = False
-        stack, seen = [ending], set()
-        while stack:
-            net = stack.pop()
-            for inst, pin in layout["nets"].get(net, []):
-                if inst == "PIN" and pin == f"scan_out[{chain}]":
-                    reaches_out = True
-                master = components.get(inst, ("",))[0]
-                if PASS_THROUGH.match(master) and pin == "A" and inst not in seen:
-                    seen.add(inst)
-                    stack.append(net_of.get((inst, "Y" if "_inv_" in master else "X"), ""))
-        if not reaches_out or len(flops) > 1:
-            problems.append(f"chain {chain} does not end on scan_out[{chain}]")
-        if last and re.search(r"u_reset_sync\.stage1", last):
-            problems.append(f"chain {chain} ends on the synchronizer's first stage")
-        lengths.append(length)
+    chains, problems = trace_chains(layout)
+    lengths = [len(flops) for flops in chains]
+    on_chain = set().union(*chains)
     scan_flops = {name for name, (master, _, _, _) in components.items() if master in SCAN_CELLS}
     check(not problems, f"16 chains from scan_in to scan_out ({'; '.join(problems[:3]) or 'all'})")
     print("chain lengths: " + " ".join(str(length) for length in lengths))
-    spread = 1 + args.added_flops
-    check(max(lengths) - min(lengths) <= spread,
-          f"chain lengths {min(lengths)} to {max(lengths)} differ by at most {spread}")
+    check(max(lengths) - min(lengths) <= args.max_spread,
+          f"chain lengths {min(lengths)} to {max(lengths)} differ by at most {args.max_spread}")
     check(on_chain == scan_flops, f"{len(on_chain)} of {len(scan_flops)} scan flops on chains")
 
     print(f"{len(failures)} failed")
