@@ -207,3 +207,57 @@ build folder was removed.
 
 The first four are as recorded for releases 1.0 to 1.2, and the last two are
 the layouts that the whole and release runs above judged.
+
+Sign-off order under ``make -j``
+--------------------------------
+
+Every ``make signoff`` above ran without ``-j``. Under ``make -j2`` its
+prerequisites would have run side by side. ``layout-report`` had no
+prerequisite, so it could start before synthesis ended. The placed DEF that
+``check-floorplan`` reads is made by a sub-make, which in a fresh clone runs
+synthesis and the floorplan and placement stages in the same folders as
+``final``. The check views need ``6_final.odb``, which has no rule, so make
+stops if it reaches them before ``final`` has written it. The flow's own make
+also shared the job slots, and its step targets (``do-6_report do-gds``, and
+the steps inside ``do-place``) carry no order among themselves.
+
+``layout-report`` now depends on the stage target that writes
+``REPORT_STAGE`` (``final`` for ``6_final``), and an unknown stage is an
+error. ``.NOTPARALLEL: signoff`` builds the sign-off's prerequisites one at a
+time in the order listed, the compact derivative's sub-make in its recipe
+runs ``-j1``, and every call of the flow's make runs ``-j1``.
+
+``make -j2 -n --trace signoff`` on a fresh clone at commit ``fc84873`` lists
+the base's stages, then ``layout-report``, then the placed DEF's sub-make to
+its end, and only then the checks (paths shortened)::
+
+    tools/tools.mk:133: update target 'final' due to: target is .PHONY
+    tools/tools.mk:164: update target 'layout-report' due to: target is .PHONY
+    tools/tools.mk:186: update target 'build/needlefish_na/needlefish_na_placed.def' due to: target does not exist
+    make -f tools/tools.mk LAYOUT_VARIANT=base placed-report
+    make[1]: Leaving directory '.'
+    Makefile:62: update target 'check-floorplan' due to: target is .PHONY
+    Makefile:90: update target 'check-routed' due to: target is .PHONY
+
+Before and after, each on a fresh clone (the second row from ``make -j2 -n
+--trace layout-report``):
+
+=====================  ================================  ================================
+Dry run                Commit ``e1e74a1``                Commit ``fc84873``
+=====================  ================================  ================================
+Placed DEF sub-make    Printed after ``check-routed``    Ends before ``check-floorplan``
+                       and the first error, since it
+                       ran beside them
+``layout-report``      Itself only                       Synthesis and the six stages
+                                                         first
+Flow calls             ``make --no-print-directory -C``  ``make --no-print-directory
+                                                         -j1 -C``
+=====================  ================================  ================================
+
+Both sign-off dry runs stop at ``No rule to make target
+.../base/6_final.odb``, which only a real ``final`` writes. With ``-k`` the
+other prerequisites follow in the order listed, up to ``fifth-masks``, but the
+recipe and its compact sub-make are not reached. A dry run finishes each command at once,
+so it shows the order in which make takes the targets, not how real jobs
+would overlap, and it does not reach the flow's step targets. A real ``make
+-j2 signoff`` was not run.
