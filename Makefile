@@ -294,7 +294,7 @@ FIFTH_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(FIFTH_RESULTS) CHECK
 FIFTH_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/fifth
 FIFTH_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/fifth
 
-.PHONY: fifth-early fifth-routed fifth-equiv fifth-checks fifth-floorplan-self fifth-function fifth-mutants \
+.PHONY: lp-bench fifth-early fifth-routed fifth-equiv fifth-checks fifth-floorplan-self fifth-function fifth-mutants \
 	fifth-mutants-self fifth-masks fifth-masks-self spare-picture
 
 # Constraints and taps on the layout with the fix connected, before it is routed
@@ -359,6 +359,14 @@ fifth-mutants-self: fifth-sources
 		echo "fifth-mutants-self: the check failed, but not on the four survivors"; exit 1; \
 	fi; \
 	echo "fifth-mutants-self: the check failed on the four survivors, as it must"
+
+# Low-power revision: the locked bench, with the third and fifth steppings' patches, on its RTL tree
+LP_BENCH_DIR = $(BUILD_DIR)/lp/bench
+lp-bench: fifth-sources
+	rm -rf $(LP_BENCH_DIR) && mkdir -p $(LP_BENCH_DIR)
+	cp -r lp/rtl $(LP_BENCH_DIR)/rtl
+	cp -r $(FIFTH_DIR)/tb $(LP_BENCH_DIR)/tb
+	BUILD_DIR=$(LP_BENCH_DIR)/build bash $(LP_BENCH_DIR)/tb/run_bench.sh
 
 # Masks that the fix changed: the shapes of each layer against the fourth stepping's
 FIFTH_MASKS = python3 scripts/compare_masks.py --held Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2

@@ -599,3 +599,118 @@ gives their figures.
      - None needed.
      - ``+test=fifth``; ``make fifth-equiv``; sign-off run of the fifth
        stepping.
+
+Review of the low-power revision
+--------------------------------
+
+The power plan of the low-power revision (the specification's "Low-power
+revision" section) was reviewed against the requirements and the interface
+page by a reviewer who had no part in it, with the fifth stepping's RTL, its
+constraints and its sign-off power data at hand. The reviewer traced every
+register of the landing unit against the unit gate's enable list, ran the
+bench's 13 runs on scratch copies of the RTL with P1 and P2 applied and a
+monitor that flags any register change in a cycle with the enable low (none
+in any run), timed a four-cell example of a tied spare gate, and recomputed
+the estimates from the per-instance table. The plan was then changed as the
+table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - A spare gate whose enable is tied low gives a constant clock in the
+       analysis: in the functional mode the island's spare flops have no
+       clock and the scan inputs that their outputs drive have no launch,
+       so 84 endpoints are unconstrained and 84 clock pins unclocked, which
+       the sign-off's constraint checks fail. Shown on a four-cell example.
+     - serious
+     - The gate's enable is held low by the island's first spare flop (D
+       tied low, reset on the reset tree), so the analysis propagates the
+       clock. A fix re-ties the enable to the island's tie-high by metal.
+     - Functional-mode constraint checks (``constrained``) of the sign-off
+       run of the low-power layout; shift hold at the fast corner.
+   * - L2
+     - The budget holds only on the sign-off figure, which weighs each SRAM
+       enable state by the product of the pins' duties. Counted access by
+       access the fifth stepping draws about 58.8 mW and the revision would
+       draw about 53 mW. No saving in the plan brings that near 35.0 mW,
+       since the accesses are what the function needs.
+     - serious
+     - None in the design. The locked goal is the sign-off figure, and the
+       power record and the README give the access-counted figure beside it
+       for every revision.
+     - ``scripts/power_breakdown.py`` on each power run (both figures).
+   * - L3
+     - P3 assumed the spare flops' clock wiring disappears, but 57 of 70
+       islands hang on new leaf buffers because no leaf with room lay within
+       40 um, and 70 closed gates still draw about 0.13 mW. The saving is
+       0.3 to 0.6 mW, not 0.9.
+     - minor
+     - Estimate lowered to 0.6 mW (0.3 to 0.85). The spares are now placed
+       before the tree is built, so their gates are ordinary sinks.
+     - Spare-cell line of the breakdown of the low-power run.
+   * - L4
+     - P2's figure of 451 free-running flops counts 43 gated address and
+       entry registers; the free-running ones are 408 (2.14 mW), 400 once
+       the drain registers stay on the input clock.
+     - minor
+     - Figures corrected. The estimate stays at 2.0 mW with the 138
+       every-edge buffers that serve only landing units.
+     - Breakdown of the low-power run.
+   * - L5
+     - P2 and P4 both counted the every-edge buffers that serve landing
+       units.
+     - minor
+     - P4 is estimated on the 4.1 mW of every-edge tree that P2 leaves: 0.35
+       mW. The plan's total falls from 5.8 to 5.4 mW, a margin of 0.8 mW.
+     - Breakdown of the low-power run.
+   * - L6
+     - A register-matched proof of P2 fails in two states that reset cannot
+       reach: the clear running after it is done (``clearing`` with
+       ``clear_done``), and an empty ring with its room flag low. The
+       ungated unit leaves these states, the gated one holds them.
+     - minor
+     - Both terms added to the enable. They add nothing in reachable states.
+     - Equivalence proof of the revision with P1 taken out against the
+       twice-patched RTL.
+   * - L7
+     - Hold paths from the drain registers, which stay on the input clock,
+       into the gated unit gain the unit gate's delay at the capture end
+       (today 0.096 to 0.108 ns at the fast corner), and the worst setup
+       path (0.102 ns) starts at ``drain_valid``.
+     - minor
+     - Left to the flow's hold and setup repair, within the 2% hold-cell
+       budget.
+     - Fast-corner hold in both modes and slow-corner setup of the low-power
+       layout.
+   * - L8
+     - The plan said no input port reaches a gate's enable, but the drain
+       address gate's enable comes from ``drn_valid`` (2.1 ns of slack).
+     - minor
+     - Text corrected: no input port reaches the new gate's enable.
+     - None needed.
+   * - L9
+     - P1's cause figures were wrong: 2.84 mW is close to all 1,536 group
+       registers (2.88 mW), and the three idle lanes' share is 2.20 mW. The
+       stage gates' 235 tree buffers (1.07 mW) make up the rest.
+     - minor
+     - Figures corrected; the estimate of 2.4 mW stands.
+     - Breakdown of the low-power run.
+   * - L10
+     - Checked and holding: the unit gate's enable list against every
+       register of the unit in reachable states; P1's stale registers never
+       read; P1 and P2 together through all 13 bench runs; the crossbar's
+       enable path (about 1 ns of slack left with the unit gate's clock 1 ns
+       early); scan and reset through nested gates; the rejected skipped
+       read and its figures; the whole-run window of the power figure; the
+       statement on glitch power.
+     - holds
+     - None needed.
+     - Bench runs on the revision's RTL; the lock-step test; the sign-off
+       run of the low-power layout.

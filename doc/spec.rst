@@ -753,8 +753,8 @@ Part                               mW         Note
 =================================  =========  ========================================
 Counter SRAMs                      15.05      8 macros, about 3,930 reads and 4,440
                                               writes each in the 9,601 cycles
-Landing-unit flops                 9.24       10,360 flops, 451 of them on the
-                                              free-running clock (2.37 mW)
+Landing-unit flops                 9.24       10,360 flops, 408 of them on the
+                                              free-running clock (2.14 mW)
 Clock-tree buffers                 8.95       2,620 buffers, of which 329 see every
                                               edge (5.73 mW) and 618 the landing
                                               pipelines' gated edges (3.14 mW)
@@ -776,37 +776,54 @@ to 83 times (the drains of words that hold zero).
 Note that the sign-off figure takes an SRAM's clock energy, which its Liberty
 view gives for each state of MEN, REN and WEN, as if those enables were
 independent, so a write (MEN and WEN, one signal, high in 44% of the cycles)
-is counted in 19% of them. Counted access by access, the counter SRAMs draw
-34.3 mW on the workload, not 15.05 mW. A saving in accesses lowers both
-figures.
+is counted in 19% of them and a read (41% of the cycles) in 17%. Counted
+access by access, the counter SRAMs draw 34.3 mW on the workload, not 15.05
+mW, and the fifth stepping about 58.8 mW in all. The budget is judged on the
+sign-off figure, and the power record gives the access-counted figure beside
+it. A saving in accesses lowers both figures.
 
 Power plan
 ~~~~~~~~~~
 
-The savings below add up to 5.8 mW, which brings the fifth stepping's 39.60
-mW to about 33.8 mW, 1.2 mW inside the budget.
+The savings below add up to about 5.4 mW, which brings the fifth stepping's
+39.60 mW to about 34.2 mW, 0.8 mW inside the budget. Each estimate is taken
+on what the savings before it leave.
 
 ====  =====================================  ==============================  ========  ==========================  ==========================================
 No.   Saving                                 Cause in the breakdown          Estimate  Cost in area and timing     Risk to the function
 ====  =====================================  ==============================  ========  ==========================  ==========================================
-P1    Load each lane's group registers of    The 1,152 group registers are   2.4 mW    3 clock gates more in each  A group register keeps a stale value while
-      the combine stage behind a gate of     clocked whenever any lane pops  (2.1 to   unit. The enable is         its valid bit is low, so the state mapping
-      its own, enabled by that lane's head   (2.84 mW), while the workload   2.9)      simpler than before.        changes. Covered by the lock-step test and
-                                             feeds each unit from one lane.                                        mutants.
-P2    Gate each landing unit's clock near    451 free-running flops (2.37    2.0 mW    8 gates and about 40 gates  A missing term stops a clear, a drain, a
-      the root of its subtree, open while    mW), 240 gates' clock pins      (1.5 to   of enable logic a unit. The ready change or a bypass. The state mapping
-      the unit holds or receives work        (0.53 mW) and their part of     2.6)      enable takes the crossbar   is kept, so the change is proved equal.
-                                             the every-edge tree run in                and the drain request, and
-                                             every cycle. A unit is busy in            its gate's clock leads the
-                                             48% of the workload's cycles.             unit's by up to 1 ns.
-P3    Clock each island's spare flops        84 spare flops on free-running  0.9 mW    One gate an island instead  A fix must re-tie the gate's enable by
-      through a spare gate whose enable      leaves, with their leaf                   of new leaf buffers.        metal, and scan still shifts the flops.
-      a tie holds off                        buffers (1.08 mW)
-P4    Build the tree for power: unit gates   329 every-edge buffers (5.73    0.5 mW    None expected. Insertion    None.
-      at the centroid of their subtree,      mW) for about 1,235 sinks       (0.3 to   and skew stay at their
-      gates beside their sinks, no balance                                   0.8)      targets.
+P1    Load each lane's group registers of    The combine stage's 1,536       2.4 mW    3 clock gates more in each  A group register keeps a stale value while
+      the combine stage behind a gate of     registers (2.88 mW) and the     (2.1 to   unit. The enable is         its valid bit is low, so the state mapping
+      its own, enabled by that lane's head   stage gates' 235 tree buffers   3.0)      simpler than before.        changes. Covered by the lock-step test and
+                                             (1.07 mW) are clocked whenever                                        mutants.
+                                             any lane pops, while the
+                                             workload feeds each unit from
+                                             one lane.
+P2    Gate each landing unit's clock near    400 free-running flops (2.10    2.0 mW    8 gates and their enable    A missing term stops a clear, a drain, a
+      the root of its subtree, open while    mW), 240 gates' clock pins      (1.5 to   logic. The enable takes     ready change or a bypass. The state mapping
+      the unit holds or receives work        (0.53 mW) and the 138 every-    2.6)      the crossbar's valid, and   is kept, so the change is proved equal.
+                                             edge buffers that serve only              its gate's clock leads the
+                                             landing units (1.66 mW) run in            unit's by up to 1 ns. Hold
+                                             every cycle. A unit is busy in            paths from the drain
+                                             48% of the workload's cycles.             registers into the unit
+                                                                                       gain the gate's delay.
+P3    Design the spare cells in before the   The fourth stepping's 84 spare  0.6 mW    One gate an island. A fix   A fix must re-tie the gate's enable and
+      tree: each island's spare flops are    flops run every cycle (0.45     (0.3 to   re-ties its enable to the   take the holding flop's output off it, by
+      clocked through a spare gate whose     mW) on 54 leaf buffers of       0.85)     island's tie-high by        metal. Scan opens the gate, so the chains
+      enable the island's first spare flop   their own (0.63 mW).                      metal.                      shift as before.
+      holds low
+P4    Build the tree for power: unit gates   About 190 every-edge buffers    0.35 mW   None expected. Insertion    None.
+      at the centroid of their subtree,      (4.1 mW) remain after P2.       (0.2 to   and skew stay at their
+      gates beside their sinks, no balance                                   0.6)      targets.
       buffers beyond the skew bound
 ====  =====================================  ==============================  ========  ==========================  ==========================================
+
+A spare gate whose enable is tied to a tie cell would stop the clock in the
+timing analysis as well, which takes a tied input for a constant: the spare
+flops would have no clock in the functional mode and the scan pins that they
+drive no launch. The holding flop's D is tied low and its reset is on the
+reset tree, so its output is low after every reset, and the analysis still
+propagates the clock through the gate.
 
 Judged and not taken:
 
@@ -849,17 +866,24 @@ arrives. The gate is open in a cycle in which any of these holds:
 - the combine stage holds a group or the queue holds an entry;
 - the read, write or bypass stage holds a valid operation;
 - a drain request is registered or its data is being returned;
-- the counter clear has not finished;
-- the saturation flag is set.
+- the counter clear has not finished, or is running;
+- the saturation flag is set;
+- the queue's room flag is low.
 
 In every other cycle no register of the unit would change, so P2 keeps the
 state exactly and is proved equal to the twice-patched RTL. P1 changes the
 state of registers that are not read, so the bench, a lock-step test against
 the twice-patched RTL and mutants carry it. The drain request is captured on
 the unit's input clock, and the gate opens at the next edge, in time for the
-issue stage, so no input port reaches a gate's enable.
+issue stage, so no input port reaches the new gate's enable. The drain
+address gate's enable comes from ``drn_valid`` as before.
+
+Two terms of the list, the clear running and the queue's room flag low with
+an empty ring, add nothing in any state that reset can reach. They make the
+enable cover every state, so that the two designs match register for
+register.
 
 Scan shift opens every gate (``scan_en`` on SCE), so the chains see the same
 flops. Reset is asynchronous and needs no clock. In the spare-cell islands a
-spare gate, whose enable a tie holds low, clocks the island's spare flops, so
-they draw no clock power until a fix re-ties the enable by metal.
+spare gate clocks the island's spare flops, held closed by the first of them
+(P3), so they draw no clock power until a fix re-ties the enable by metal.

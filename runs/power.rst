@@ -66,9 +66,11 @@ Over 4 uW            3.496 mW (682)    4.035 mW (782)
 Under 1 uW           0.636 mW (7,908)  0.646 mW (7,918)
 ===================  ================  ================
 
-Of the fifth stepping's 782 free-running flops, 451 are in the landing units
-(2.370 mW): the queues' valid bits and ring pointers, the lane skids' counts
-and ready registers, and the pipelines' valid bits. The 3,766 flops at 1 to
+Of the fifth stepping's 782 flops over 4 uW, 451 are in the landing units
+(2.370 mW). 408 of these are on the free-running clock (2.144 mW): the
+queues' valid bits and ring pointers, the lane skids' counts and ready
+registers, and the pipelines' valid bits. The other 43 are gated address and
+entry registers that load in most cycles. The 3,766 flops at 1 to
 4 uW are mostly the landing units' data registers: the combine stage's
 group registers (1,152 flops, 2.84 mW with their address and count, clocked
 whenever any lane pops), the read, write and bypass registers (about 1,600
@@ -106,8 +108,10 @@ in how the figure is made: the Liberty view gives the clock pin's energy for
 each state of MEN, WEN and REN, and the power check weighs each state by the
 product of the pins' separate duties, as if the pins were independent. In
 this design ``B_MEN`` and ``B_WEN`` are one signal at 0.436, so a write is
-weighed at 0.436 x 0.436 = 0.19 instead of 0.436, and ``A_MEN`` and
-``A_REN`` likewise. The figure is the one that the budget is judged by. Note
+weighed at 0.436 x 0.436 = 0.19 instead of 0.436, and a read at
+0.436 x 0.973 x 0.409 = 0.17 instead of 0.409. Summed over the states with
+the pins' duties, this gives 1.85 to 1.89 mW a macro, against the figure's
+1.86 to 1.90 mW. The figure is the one that the budget is judged by. Note
 that it falls as the square of an access count, where the accesses' energy
 falls in proportion.
 
