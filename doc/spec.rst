@@ -878,10 +878,12 @@ the unit's input clock, and the gate opens at the next edge, in time for the
 issue stage, so no input port reaches the new gate's enable. The drain
 address gate's enable comes from ``drn_valid`` as before.
 
-Two terms of the list, the clear running and the queue's room flag low with
-an empty ring, add nothing in any state that reset can reach. They make the
-enable cover every state, so that the two designs match register for
-register.
+Several terms of the list overlap in the states that reset can reach, and
+two of them, the clear running and the queue's room flag low with an empty
+ring, add nothing there at all. They make the enable cover every state, so
+that the two designs match register for register. The mutants that drop an
+overlapping term are listed with their reasons beside the lock-step test's
+mutants.
 
 Scan shift opens every gate (``scan_en`` on SCE), so the chains see the same
 flops. Reset is asynchronous and needs no clock. In the spare-cell islands a
