@@ -126,9 +126,11 @@ ci: lock
 
 ci-base:
 	$(MAKE) --no-print-directory -j1 $(CI_BASE)
+	$(MAKE) --no-print-directory released-layouts RELEASED="base eco third fourth fifth"
 
 ci-compact:
 	$(MAKE) --no-print-directory -j1 $(CI_COMPACT)
+	$(MAKE) --no-print-directory released-layouts released-layouts-self RELEASED=compact
 
 # Compact derivative: the same netlist in the smaller outline, with the project's checks on its layout
 COMPACT_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/compact
@@ -294,7 +296,7 @@ FIFTH_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(FIFTH_RESULTS) CHECK
 FIFTH_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/fifth
 FIFTH_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/fifth
 
-.PHONY: lp-bench fifth-early fifth-routed fifth-equiv fifth-checks fifth-floorplan-self fifth-function fifth-mutants \
+.PHONY: released-layouts released-layouts-self lp-bench fifth-early fifth-routed fifth-equiv fifth-checks fifth-floorplan-self fifth-function fifth-mutants \
 	fifth-mutants-self fifth-masks fifth-masks-self spare-picture
 
 # Constraints and taps on the layout with the fix connected, before it is routed
@@ -359,6 +361,25 @@ fifth-mutants-self: fifth-sources
 		echo "fifth-mutants-self: the check failed, but not on the four survivors"; exit 1; \
 	fi; \
 	echo "fifth-mutants-self: the check failed on the four survivors, as it must"
+
+# The six released configurations' final DEFs against their recorded SHA-256. RELEASED names those
+# built so far: CI checks each stream's own at its end, and make signoff checks all six.
+RELEASED_LIST = tests/cases/released_layouts.sha256
+RELEASED ?= base eco compact third fourth fifth
+RELEASED_DIR = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na
+RELEASED_CHECK = python3 scripts/check_released.py --results $(RELEASED_DIR)
+released-layouts:
+	$(RELEASED_CHECK) --list $(RELEASED_LIST) $(RELEASED)
+
+# Show the check failing on a list with one recorded hash changed
+released-layouts-self:
+	mkdir -p $(BUILD_DIR)
+	sed '0,/^[0-9a-f]/s/^\([0-9a-f]\)/\1\1/' $(RELEASED_LIST) | sed 's/^\([0-9a-f]\{64\}\)[0-9a-f]/\1/' > $(BUILD_DIR)/bad_released.sha256
+	if $(RELEASED_CHECK) --list $(BUILD_DIR)/bad_released.sha256 $(RELEASED); then \
+		echo "released-layouts-self: the check passed a changed hash"; exit 1; \
+	else \
+		echo "released-layouts-self: the check failed the changed hash, as it must"; \
+	fi
 
 # Low-power revision: the locked bench, with the third and fifth steppings' patches, on its RTL tree
 LP_BENCH_DIR = $(BUILD_DIR)/lp/bench
@@ -466,6 +487,7 @@ signoff: final layout-report check-floorplan check-routed check-clocks check-hol
 		fourth fourth-report fourth-routed fourth-equiv fourth-checks \
 		fifth fifth-report fifth-routed fifth-equiv fifth-checks fifth-masks
 	$(MAKE) --no-print-directory -j1 compact compact-routed compact-checks
+	$(MAKE) --no-print-directory released-layouts
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF_CONFIG)
 	signoff run $(COMPACT_SIGNOFF_CONFIG)
