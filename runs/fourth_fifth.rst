@@ -296,6 +296,19 @@ after 886 s) and in its mode from reset with ``rst_n`` named (its search used
 up its share at 1,132 s of a 1,500 s budget), both run by hand, so that
 mutant's equivalence rests on the reading above alone.
 
+A third attempt, in the low-power revision's work, took the configuration
+port alone: the mutant's copy synthesized with the configuration port as
+top, proved against the twice-patched port's reference in the mode from
+reset (``rst_n`` held low for 2 cycles, ``scan_en`` at 0). It ended NOT
+EQUIVALENT in about 30 s at the data of four response bits (9, 11, 13 and
+20), with the same verdict when a clear's end was not counted as an edge.
+The checker's 11-cycle trace shows both ports' responses equal at every
+cycle, with the registers' next values apart at its end, so the difference
+comes at an edge that the trace does not reach. The port's inputs are free
+in such a proof, where the block drives them from the ingress buffer and the
+landing units, so the verdict does not show a difference at the block's
+ports, and it was not followed further. The mutant stays listed.
+
 Not run or left open
 --------------------
 
