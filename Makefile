@@ -296,7 +296,7 @@ FIFTH_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(FIFTH_RESULTS) CHECK
 FIFTH_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/fifth
 FIFTH_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/fifth
 
-.PHONY: released-layouts released-layouts-self lp-bench fifth-early fifth-routed fifth-equiv fifth-checks fifth-floorplan-self fifth-function fifth-mutants \
+.PHONY: released-layouts released-layouts-self lp-equiv lp-equiv-self lp-bench fifth-early fifth-routed fifth-equiv fifth-checks fifth-floorplan-self fifth-function fifth-mutants \
 	fifth-mutants-self fifth-masks fifth-masks-self spare-picture
 
 # Constraints and taps on the layout with the fix connected, before it is routed
@@ -361,6 +361,27 @@ fifth-mutants-self: fifth-sources
 		echo "fifth-mutants-self: the check failed, but not on the four survivors"; exit 1; \
 	fi; \
 	echo "fifth-mutants-self: the check failed on the four survivors, as it must"
+
+# Landing-unit gate (P2) against the twice-patched RTL: three proofs of the equivalence check
+LP_EQUIV = bash tools/lp_equiv.sh
+lp-equiv: fifth-sources
+	$(LP_EQUIV) $(FIFTH_DIR)/rtl lp/rtl tests/cases/lp_equiv_variants.txt $(BUILD_DIR)/lp/equiv
+
+# The unit proof must fail on a copy that drops the queue from the gate's enable
+LP_EQUIV_BAD = unit_no_queue
+lp-equiv-self: fifth-sources
+	rm -rf $(BUILD_DIR)/lp/equiv_bad_rtl && mkdir -p $(BUILD_DIR)/lp/equiv_bad_rtl
+	cp lp/rtl/*.sv $(BUILD_DIR)/lp/equiv_bad_rtl/
+	python3 scripts/apply_mutant.py tests/cases/lp_mutants.txt $(LP_EQUIV_BAD) lp/rtl $(BUILD_DIR)/lp/equiv_bad_rtl
+	@if $(LP_EQUIV) $(FIFTH_DIR)/rtl $(BUILD_DIR)/lp/equiv_bad_rtl tests/cases/lp_equiv_variants.txt \
+		$(BUILD_DIR)/lp/equiv_bad > $(BUILD_DIR)/lp/equiv_bad.log 2>&1; then \
+		cat $(BUILD_DIR)/lp/equiv_bad.log; echo "lp-equiv-self: the proofs passed $(LP_EQUIV_BAD)"; exit 1; \
+	fi; \
+	grep -E '^(pass|FAIL|[0-9]+ passed)' $(BUILD_DIR)/lp/equiv_bad.log; \
+	if ! grep -q '^FAIL  unit' $(BUILD_DIR)/lp/equiv_bad.log || ! grep -q '^2 passed, 1 failed$$' $(BUILD_DIR)/lp/equiv_bad.log; then \
+		echo "lp-equiv-self: the proofs failed, but not on the unit alone"; exit 1; \
+	fi; \
+	echo "lp-equiv-self: the unit proof failed $(LP_EQUIV_BAD), as it must"
 
 # The six released configurations' final DEFs against their recorded SHA-256. RELEASED names those
 # built so far: CI checks each stream's own at its end, and make signoff checks all six.
