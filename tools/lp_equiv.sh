@@ -33,6 +33,16 @@ sources() {
   echo "$1/nf_pkg.sv" $(ls "$1"/*.sv | grep -v '/nf_pkg\.sv$')
 }
 
+# The proofs cover the landing unit, so every other source must be the twice-patched one
+for file in "$fifth_rtl"/*.sv "$lp_rtl"/*.sv; do
+  name=$(basename "$file")
+  case $name in
+    nf_landing_unit.sv | nf_combine_queue.sv | nf_lane_skid.sv) continue ;;
+  esac
+  cmp -s "$fifth_rtl/$name" "$lp_rtl/$name" || stop "$name differs outside the landing unit"
+done
+echo "lp-equiv: every source outside the landing unit equals the twice-patched one"
+
 # Write the RTL copies, in the real folder, since the checker refuses paths through links
 rm -rf "$work"
 mkdir -p "$work" || stop "no folder $work"
