@@ -677,8 +677,10 @@ table says.
        ungated unit leaves these states, the gated one holds them.
      - minor
      - Both terms added to the enable. They add nothing in reachable states.
-     - Equivalence proof of the revision with P1 taken out against the
-       twice-patched RTL.
+       A third such state, the ring's tail pointer at 10 to 15, is handled
+       in the proof: each queue is first proved equal from reset to a copy
+       that holds the pointer when nothing is allocated.
+     - ``make lp-equiv`` (three proofs, all pass) and ``lp-equiv-self``.
    * - L7
      - Hold paths from the drain registers, which stay on the input clock,
        into the gated unit gain the unit gate's delay at the capture end

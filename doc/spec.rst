@@ -871,7 +871,14 @@ arrives. The gate is open in a cycle in which any of these holds:
 - the queue's room flag is low.
 
 In every other cycle no register of the unit would change, so P2 keeps the
-state exactly and is proved equal to the twice-patched RTL. P1 changes the
+state exactly. ``make lp-equiv`` proves it equal to the twice-patched RTL
+unit by unit, since every source outside the landing unit is unchanged. The
+twice-patched ring wraps its tail pointer in every cycle, which changes the
+pointer only at values 10 to 15 that reset never reaches, and the gated unit
+holds it there. The proof therefore first shows, from reset, that each
+combine queue equals a copy that leaves the pointer alone when nothing is
+allocated, then compares the two landing units with those copies register
+for register, with the clock gates read as enables. P1 changes the
 state of registers that are not read, so the bench, a lock-step test against
 the twice-patched RTL and mutants carry it. The drain request is captured on
 the unit's input clock, and the gate opens at the next edge, in time for the
