@@ -15,6 +15,25 @@ export SDC_FILE = $(LP_DIR)sdc/flow.sdc
 export BAND_GCELL_GRID = 7.2
 export IO_CONSTRAINTS = $(FLOW_DIR)scripts/pins_base.tcl
 
+# Placement
+# Spare-cell islands go in after global placement, before scan stitching and the reset tree. Grid
+# islands stand on a 240 um grid from 120 um inside the core's lower-left corner, none within 10 um
+# of an SRAM, and hot islands at the centre of the cells whose names start with one of their
+# prefixes, or inside the core beside a port. Each island is fixed at the nearest free place on the
+# rows within SPARE_REACH of its point (SPARE_HOT_REACH for a hot island, since the rsp_valid pin
+# faces the strip between SRAM backs), in rows of SPARE_ROW_SITES sites.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scripts/post_global_place_spares.tcl
+export SPARE_PITCH = 240
+export SPARE_SRAM_GAP = 10
+export SPARE_REACH = 120
+export SPARE_HOT_REACH = 400
+export SPARE_ROW_SITES = 56
+export SPARE_HOT_ISLANDS = u_config.status_index,u_config.status_clear,u_config.u_status_gate \
+	u_config.rsp_data,u_config.rsp_valid u_config.errors,u_config.saturated port:rsp_valid \
+	g_landing[0].u_landing.clamp g_landing[1].u_landing.clamp g_landing[2].u_landing.clamp \
+	g_landing[3].u_landing.clamp g_landing[4].u_landing.clamp g_landing[5].u_landing.clamp \
+	g_landing[6].u_landing.clamp g_landing[7].u_landing.clamp u_crossbar. u_bank_switch.
+
 # Repair
 # Keep 10% of the 0.8 ns transition limit for routing, and aim setup 0.3 ns past zero after
 # detailed routing, as the compact derivative does.
