@@ -18,22 +18,40 @@ FLOW_SDC = $(PROJECT_DIR)/flow/sdc/flow.sdc
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/needlefish_na.v
 
-# Layout variant that the stage rules build: base (the released revision) or compact (the derivative).
-# Each variant has its own flow settings and constraints, and its own results folder.
+# Layout variant that the stage rules build: base (the released revision), compact (the derivative)
+# or lp (the low-power revision). Each variant has its own flow settings and constraints, and its own
+# results folder. The low-power revision also has its own RTL and netlist.
 LAYOUT_VARIANT ?= base
 LAYOUT_CONFIGS_base = $(PROJECT_DIR)/flow/config.mk
 LAYOUT_CONFIGS_compact = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/compact/config.mk
+LAYOUT_CONFIGS_lp = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/lp/config.mk
 LAYOUT_SDC_DIR_base = $(PROJECT_DIR)/flow/sdc
 LAYOUT_SDC_DIR_compact = $(PROJECT_DIR)/flow/compact/sdc
+LAYOUT_SDC_DIR_lp = $(PROJECT_DIR)/flow/lp/sdc
 LAYOUT_CONFIGS = $(LAYOUT_CONFIGS_$(LAYOUT_VARIANT))
 ifeq ($(LAYOUT_CONFIGS),)
-$(error LAYOUT_VARIANT must be base or compact, not '$(LAYOUT_VARIANT)')
+$(error LAYOUT_VARIANT must be base, compact or lp, not '$(LAYOUT_VARIANT)')
 endif
 LAYOUT_CONFIG = $(lastword $(LAYOUT_CONFIGS))
 LAYOUT_SDC_DIR = $(LAYOUT_SDC_DIR_$(LAYOUT_VARIANT))
 LAYOUT_SDC = $(LAYOUT_SDC_DIR)/flow.sdc
 LAYOUT_NAME_base = needlefish_na
 LAYOUT_NAME_compact = needlefish_na_compact
+LAYOUT_NAME_lp = needlefish_na_lp
+
+# Low-power revision: its RTL tree and its own synthesis
+# Until lp/rtl is on the main branch, the twice-patched copies (make fifth-sources) stand in for it.
+LP_RTL_DIR ?= $(if $(wildcard $(PROJECT_DIR)/lp/rtl/*.sv),$(PROJECT_DIR)/lp/rtl,$(BUILD_DIR)/fifth/rtl)
+LP_RTL = $(LP_RTL_DIR)/nf_pkg.sv $(filter-out %/nf_pkg.sv,$(wildcard $(LP_RTL_DIR)/*.sv))
+LP_SYNTH_DIR = $(BUILD_DIR)/lp/synth
+LP_SYNTH_NETLIST = $(LP_SYNTH_DIR)/needlefish_na.v
+LP_SYNTH_SDC = $(PROJECT_DIR)/flow/lp/sdc/flow.sdc
+
+# Netlist that each variant lays out
+LAYOUT_NETLIST_base = $(SYNTH_NETLIST)
+LAYOUT_NETLIST_compact = $(SYNTH_NETLIST)
+LAYOUT_NETLIST_lp = $(LP_SYNTH_NETLIST)
+LAYOUT_NETLIST = $(LAYOUT_NETLIST_$(LAYOUT_VARIANT))
 
 LAYOUT_DIR = $(BUILD_DIR)/layout
 BASE_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/base
@@ -56,11 +74,11 @@ BASE_LAYOUT = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Make
 	-o $(BASE_RESULTS)/1_2_yosys.v -o $(BASE_RESULTS)/1_2_yosys.sdc
 LAYOUT = $(MAKE) --no-print-directory -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_CONFIG) FLOW_VARIANT=$(LAYOUT_VARIANT) WORK_HOME=$(LAYOUT_DIR) \
-	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) NUM_CORES=$(NUM_CORES) \
 	CTS_ARGS="$(ROUTER_CTS_ARGS)" \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route final placed-report layout-report picture routed-picture layout-clean
+.PHONY: synth lp-synth floorplan place cts grt route final placed-report layout-report picture routed-picture layout-clean
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -70,6 +88,17 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(TOOLS_DIR)synth.tcl $(FLOW_SDC)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
 	$(SYNTHESIS) $(TOOLS_DIR)synth.tcl $(QUEUE_ENTRIES) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) \
 		2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# The low-power revision's RTL, against its own constraints (0.8 ns transition)
+lp-synth: $(LP_SYNTH_NETLIST)
+
+$(LP_SYNTH_NETLIST): $(LP_RTL) $(TOOLS_DIR)synth.tcl $(LP_SYNTH_SDC)
+	mkdir -p $(LP_SYNTH_DIR)
+	@echo "lp-synth: RTL from $(LP_RTL_DIR)"
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	$(SYNTHESIS) $(TOOLS_DIR)synth.tcl $(QUEUE_ENTRIES) $(LP_SYNTH_DIR) $(LP_SYNTH_SDC) $(LP_RTL) \
+		> $(LP_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(LP_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|clock gates) ' $(LP_SYNTH_DIR)/synth.log
 
 # Layout stages, each with the stage it reads from, the flow steps that make it,
 # the result that shows it done and the results that it and every later stage write
@@ -106,7 +135,7 @@ final_result = 6_final.gds
 final_drop = 6_*
 
 # Files that each stage reads, beside the results of the stage before it
-floorplan_inputs = $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIGS) \
+floorplan_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIGS) \
 	$(addprefix $(FLOW_SCRIPTS)/,outline.tcl scan_swap.tcl pins.tcl tracks.tcl fastroute.tcl bands.tcl macros.tcl pdn.tcl)
 place_inputs = $(addprefix $(FLOW_SCRIPTS)/,pins.tcl post_global_place.tcl scan_stitch.tcl port_buffers.tcl reset_tree.tcl)
 cts_inputs = $(addprefix $(FLOW_SCRIPTS)/,bands.tcl clock_trunk.tcl post_cts.tcl sram_clock.tcl sram_hold.tcl)
@@ -115,10 +144,21 @@ route_inputs = $(TOOLS_DIR)post_route.tcl
 final_inputs =
 cts_settings = $(ROUTER_CTS_ARGS)
 
-# Hand the netlist to the flow before the floorplan
-floorplan_first = cp $(SYNTH_NETLIST) 1_2_yosys.v && cp $(LAYOUT_SDC) 1_2_yosys.sdc &&
+# Scripts that only the low-power revision reads
+floorplan_inputs += $(addprefix $(FLOW_SCRIPTS)/,$(floorplan_scripts_$(LAYOUT_VARIANT)))
+place_inputs += $(addprefix $(FLOW_SCRIPTS)/,$(place_scripts_$(LAYOUT_VARIANT)))
+cts_inputs += $(addprefix $(FLOW_SCRIPTS)/,$(cts_scripts_$(LAYOUT_VARIANT)))
+grt_inputs += $(grt_files_$(LAYOUT_VARIANT))
+route_inputs += $(route_files_$(LAYOUT_VARIANT))
+floorplan_scripts_lp = pins_base.tcl
+place_scripts_lp = post_global_place_spares.tcl spare_islands.tcl
+grt_files_lp = $(TOOLS_DIR)tie_routing.tcl
+route_files_lp = $(TOOLS_DIR)tie_routing.tcl
 
-floorplan: $(SYNTH_NETLIST)
+# Hand the netlist to the flow before the floorplan
+floorplan_first = cp $(LAYOUT_NETLIST) 1_2_yosys.v && cp $(LAYOUT_SDC) 1_2_yosys.sdc &&
+
+floorplan: $(LAYOUT_NETLIST)
 place: floorplan
 cts: place
 grt: cts
