@@ -34,6 +34,11 @@ export SPARE_HOT_ISLANDS = u_config.status_index,u_config.status_clear,u_config.
 	g_landing[3].u_landing.clamp g_landing[4].u_landing.clamp g_landing[5].u_landing.clamp \
 	g_landing[6].u_landing.clamp g_landing[7].u_landing.clamp u_crossbar. u_bank_switch.
 
+# Routing
+# The spares' tie nets stay on Metal2, with Metal1 only at the pins, in both routers.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/tie_routing.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/tie_routing.tcl
+
 # Repair
 # Keep 10% of the 0.8 ns transition limit for routing, and aim setup 0.3 ns past zero after
 # detailed routing, as the compact derivative does.
