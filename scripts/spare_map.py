@@ -18,6 +18,8 @@ LEF = os.path.join(FLOW_HOME, "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
 SPARE = re.compile(r"^spare_i(\d{2,})_(.+)_(\d+)$")
 TREE_BUFFER = re.compile(r"^spare_[a-z_]+buf_\d+$")
 TIE_NET = re.compile(r"^spare_i\d{2,}_(low|high)_\d+$")
+HOLD_NET = re.compile(r"^spare_i\d{2,}_hold$")
+CLOCK_GATES = ("sg13g2_slgcp",)
 FIX_NET = re.compile(r"^eco\d+_(.+)$")
 FLOP_PREFIXES = ("sg13g2_sdf", "sg13g2_df")
 TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
@@ -205,7 +207,8 @@ def footprint(layout, masters, name):
 
 
 # Tell free from used by the nets on the pins that the ECO tied low. A tie cell counts as used once its
-# output reaches anything but the spares of an island.
+# output reaches anything but the spares of an island, and a clock gate once its enable leaves the net
+# on which the island's first flop holds it.
 def spare_state(name, master, masters, layout):
     pin_net = layout["pin_net"]
     info = masters[master]
@@ -219,6 +222,11 @@ def spare_state(name, master, masters, layout):
             others = [inst for inst, other in layout["net_pins"].get(net, []) if (inst, other) != (name, pin)]
             if not TIE_NET.match(net) or not all(SPARE.match(inst) for inst in others):
                 free = False
+    elif master.startswith(CLOCK_GATES):
+        # An island's clock gate is free while its own first flop holds the enable low
+        pins = ["GATE"]
+        free = bool(HOLD_NET.match(pin_net.get((name, "GATE")) or ""))
+        pins = pins + info["outputs"]
     else:
         pins = ["D"] if master.startswith(FLOP_PREFIXES) else list(info["inputs"])
         free = all(TIE_NET.match(pin_net.get((name, pin)) or "") for pin in pins)

@@ -1,12 +1,10 @@
 # Needlefish-NA low-power revision: flow settings
 
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../config.mk
-LP_DIR := $(FLOW_DIR)lp/
 
-# Constraints of the second stepping's package: 0.06 ns hold uncertainty, 0.8 ns transition. They are
-# the compact derivative's, but for the spare clock gates, whose tied enables the timer would take
-# as stopped clocks.
-export SDC_FILE = $(LP_DIR)sdc/flow.sdc
+# Constraints of the second stepping's package, as the compact derivative has them: 0.06 ns hold
+# uncertainty, 0.8 ns transition
+export SDC_FILE = $(FLOW_DIR)compact/sdc/flow.sdc
 
 # Floorplan
 # The base's outline, core, band grid and pins. The SRAMs' pin edges and the routing SRAMs' east
@@ -27,7 +25,7 @@ export SPARE_PITCH = 240
 export SPARE_SRAM_GAP = 10
 export SPARE_REACH = 120
 export SPARE_HOT_REACH = 400
-export SPARE_ROW_SITES = 56
+export SPARE_ROW_SITES = 68
 export SPARE_HOT_ISLANDS = u_config.status_index,u_config.status_clear,u_config.u_status_gate \
 	u_config.rsp_data,u_config.rsp_valid u_config.errors,u_config.saturated port:rsp_valid \
 	g_landing[0].u_landing.clamp g_landing[1].u_landing.clamp g_landing[2].u_landing.clamp \

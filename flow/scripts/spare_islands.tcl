@@ -26,11 +26,11 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Pins that a spare ties low: D of a flop, GATE of the gate, every input of the rest
+# Pins that a spare ties low: D of a flop, none of the gate, every input of the rest
 proc tied_pins {master} {
     switch [$master getName] {
         sg13g2_sdfrbpq_1 { return D }
-        sg13g2_slgcp_1 { return GATE }
+        sg13g2_slgcp_1 { return {} }
     }
     set pins {}
     foreach mterm [$master getMTerms] {
@@ -73,7 +73,8 @@ if {$scan_net eq "" || $scan_net eq "NULL" || $reset_net eq "" || $reset_net eq 
 puts "Spares: clock [$clock_net getName], scan enable [$scan_net getName], reset [$reset_net getName]"
 
 # Lay out one island: groups of cells around a tie, each tie beside at most 8 inputs
-# A group holds a flop or the clock gate with small cells in front of it, or small cells alone. The
+# A group holds a flop with small cells in front of it, or small cells alone. The island's clock
+# gate follows its first flop, whose Q holds the gate's enable low, so that wire is short too. The
 # tie sits where its way to the inputs is shortest, so that the tie nets stay short and low.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
@@ -91,49 +92,47 @@ proc layout_island {flops} {
             lappend pool [list [$db findMaster $name] $k]
         }
     }
+    # Widest first, which the packing below keeps among cells of as many inputs
     set pool [lsort -command {apply {{a b} {expr {[sites [lindex $b 0]] - [sites [lindex $a 0]]}}}} $pool]
     set anchors {}
     for {set k 0} {$k < $flops} {incr k} {
-        lappend anchors [list [$db findMaster $flop_master] $k]
+        set anchor [list [list [$db findMaster $flop_master] $k]]
+        if {$k == 0} {
+            lappend anchor [list [$db findMaster $gate_master] 0]
+        }
+        lappend anchors $anchor
     }
-    lappend anchors [list [$db findMaster $gate_master] 0]
 
-    # Fill each anchor's group from the front with the smallest cells, then group the rest
+    # Pack the cells into the fewest groups, most inputs first: each group takes at most 8 tied
+    # inputs and fits a row with its tie. A flop's group keeps the flop last, so the cells stand in
+    # front of it.
     set groups {}
     foreach anchor $anchors {
-        set group [list $anchor]
-        set width [expr {[sites [lindex $anchor 0]] + [sites $tie]}]
-        set inputs 1
-        for {set i [expr {[llength $pool] - 1}]} {$i >= 0} {incr i -1} {
-            set master [lindex $pool $i 0]
-            set n [llength [tied_pins $master]]
-            if {$inputs + $n > $fanout_limit || $width + [sites $master] > $row_sites} continue
-            set group [linsert $group 0 [lindex $pool $i]]
-            set pool [lreplace $pool $i $i]
-            incr inputs $n
-            incr width [sites $master]
+        set width [sites $tie]
+        foreach cell $anchor {
+            incr width [sites [lindex $cell 0]]
         }
-        lappend groups $group
+        lappend groups [list 1 $width {} $anchor]
     }
-    set group {}
-    set width [sites $tie]
-    set inputs 0
+    set pool [lsort -decreasing -integer -index 2 [lmap cell $pool {
+        list {*}$cell [llength [tied_pins [lindex $cell 0]]]
+    }]]
     foreach cell $pool {
-        set master [lindex $cell 0]
-        set n [llength [tied_pins $master]]
-        if {$inputs + $n > $fanout_limit || $width + [sites $master] > $row_sites} {
-            lappend groups $group
-            set group {}
-            set width [sites $tie]
-            set inputs 0
+        lassign $cell master k n
+        set width [sites $master]
+        set index 0
+        foreach group $groups {
+            lassign $group inputs used
+            if {$inputs + $n <= $fanout_limit && $used + $width <= $row_sites} break
+            incr index
         }
-        lappend group $cell
-        incr inputs $n
-        incr width [sites $master]
+        if {$index == [llength $groups]} {
+            lappend groups [list 0 [sites $tie] {} {}]
+        }
+        lassign [lindex $groups $index] inputs used front anchor
+        lset groups $index [list [expr {$inputs + $n}] [expr {$used + $width}] [linsert $front 0 [list $master $k]] $anchor]
     }
-    if {[llength $group]} {
-        lappend groups $group
-    }
+    set groups [lmap group $groups {concat [lindex $group 2] [lindex $group 3]}]
 
     # Put each group's tie where the sum of its distances to the tied pins is least
     set placed_groups {}
@@ -410,12 +409,19 @@ foreach point $points {
         lappend tie_nets $net
     }
 
-    # Clock the island's flops through its gate, whose enable stays tied low until a fix needs them
+    # Clock the island's flops through its gate, whose enable the first flop holds low
+    # A tie on the enable would stop the clock in the timing analysis, which takes a tie for a
+    # constant. The first flop's D is tied low and its reset is on the reset tree, so its Q is low
+    # after every reset, and the gate opens only in scan shift, through SCE. A fix re-ties the enable
+    # to the island's tiehi by metal.
     [$gate findITerm CLK] connect $clock_net
     [$gate findITerm SCE] connect $scan_net
     set gated [odb::dbNet_create $block ${tag}_gclk]
     $gated setSigType CLOCK
     [$gate findITerm GCLK] connect $gated
+    set hold [odb::dbNet_create $block ${tag}_hold]
+    [[lindex $flop_insts 0] findITerm Q] connect $hold
+    [$gate findITerm GATE] connect $hold
     foreach flop $flop_insts {
         [$flop findITerm CLK] connect $gated
         [$flop findITerm SCE] connect $scan_net
