@@ -42,3 +42,10 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/tie_routing.tcl
 # detailed routing, as the compact derivative does.
 export SLEW_MARGIN = 10
 export ROUTED_SETUP_MARGIN = 0.3
+
+# Clock tree
+# Every clock gate is moved to the centre of the flops that it clocks before the tree is built, and
+# each landing unit's gate to the centre of its whole subtree.
+export PRE_CTS_TCL = $(FLOW_DIR)scripts/pre_cts_gates.tcl
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_ROOTS = u_unit_gate
