@@ -27,7 +27,7 @@ LAYOUT_CONFIGS_compact = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/compa
 LAYOUT_CONFIGS_lp = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/lp/config.mk
 LAYOUT_SDC_DIR_base = $(PROJECT_DIR)/flow/sdc
 LAYOUT_SDC_DIR_compact = $(PROJECT_DIR)/flow/compact/sdc
-LAYOUT_SDC_DIR_lp = $(PROJECT_DIR)/flow/lp/sdc
+LAYOUT_SDC_DIR_lp = $(PROJECT_DIR)/flow/compact/sdc
 LAYOUT_CONFIGS = $(LAYOUT_CONFIGS_$(LAYOUT_VARIANT))
 ifeq ($(LAYOUT_CONFIGS),)
 $(error LAYOUT_VARIANT must be base, compact or lp, not '$(LAYOUT_VARIANT)')
@@ -40,12 +40,11 @@ LAYOUT_NAME_compact = needlefish_na_compact
 LAYOUT_NAME_lp = needlefish_na_lp
 
 # Low-power revision: its RTL tree and its own synthesis
-# Until lp/rtl is on the main branch, the twice-patched copies (make fifth-sources) stand in for it.
-LP_RTL_DIR ?= $(if $(wildcard $(PROJECT_DIR)/lp/rtl/*.sv),$(PROJECT_DIR)/lp/rtl,$(BUILD_DIR)/fifth/rtl)
+LP_RTL_DIR = $(PROJECT_DIR)/lp/rtl
 LP_RTL = $(LP_RTL_DIR)/nf_pkg.sv $(filter-out %/nf_pkg.sv,$(wildcard $(LP_RTL_DIR)/*.sv))
 LP_SYNTH_DIR = $(BUILD_DIR)/lp/synth
 LP_SYNTH_NETLIST = $(LP_SYNTH_DIR)/needlefish_na.v
-LP_SYNTH_SDC = $(PROJECT_DIR)/flow/lp/sdc/flow.sdc
+LP_SYNTH_SDC = $(PROJECT_DIR)/flow/compact/sdc/flow.sdc
 
 # Netlist that each variant lays out
 LAYOUT_NETLIST_base = $(SYNTH_NETLIST)
@@ -64,6 +63,11 @@ PLACED_PICTURE = $(BUILD_DIR)/$(LAYOUT_NAME_$(LAYOUT_VARIANT))_placed.png
 # Bound the skew of laypnr's tree builder, which else delays registers for timing on its own
 # CTS_ARGS replaces the flow's CTS_CLUSTER_SIZE and CTS_BUF_LIST, so it repeats them.
 ROUTER_CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.25
+# The low-power revision's tree aims at a register clock slew of 0.2 ns at the slow corner, where the
+# builder's own aim is about 0.1 ns. With the sharper aim it put 107 buffers that drive a single load
+# on the paths that see every edge, and larger cells than the loads need.
+ROUTER_CTS_ARGS_lp = $(ROUTER_CTS_ARGS) -max_slew 0.2
+LAYOUT_CTS_ARGS = $(or $(ROUTER_CTS_ARGS_$(LAYOUT_VARIANT)),$(ROUTER_CTS_ARGS))
 
 # The flow takes the netlist as given; -o on both keeps it from synthesizing again.
 # BASE_LAYOUT runs the flow with the base's settings, which the second stepping's ECO also uses.
@@ -77,7 +81,7 @@ BASE_LAYOUT = $(MAKE) --no-print-directory -j1 -C $(LAYOUT_DIR) -f $(FLOW_HOME)/
 LAYOUT = $(MAKE) --no-print-directory -j1 -C $(LAYOUT_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_CONFIG) FLOW_VARIANT=$(LAYOUT_VARIANT) WORK_HOME=$(LAYOUT_DIR) \
 	OPENROAD_EXE=$(ROUTER) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) NUM_CORES=$(NUM_CORES) \
-	CTS_ARGS="$(ROUTER_CTS_ARGS)" \
+	CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth lp-synth floorplan place cts grt route final placed-report layout-report picture routed-picture layout-clean
@@ -144,7 +148,7 @@ cts_inputs = $(addprefix $(FLOW_SCRIPTS)/,bands.tcl clock_trunk.tcl post_cts.tcl
 grt_inputs = $(addprefix $(FLOW_SCRIPTS)/,route_layers.tcl)
 route_inputs = $(TOOLS_DIR)post_route.tcl
 final_inputs =
-cts_settings = $(ROUTER_CTS_ARGS)
+cts_settings = $(LAYOUT_CTS_ARGS)
 
 # Scripts that only the low-power revision reads
 floorplan_inputs += $(addprefix $(FLOW_SCRIPTS)/,$(floorplan_scripts_$(LAYOUT_VARIANT)))
@@ -154,6 +158,7 @@ grt_inputs += $(grt_files_$(LAYOUT_VARIANT))
 route_inputs += $(route_files_$(LAYOUT_VARIANT))
 floorplan_scripts_lp = pins_base.tcl
 place_scripts_lp = post_global_place_spares.tcl spare_islands.tcl
+cts_scripts_lp = pre_cts_gates.tcl gate_places.tcl
 grt_files_lp = $(TOOLS_DIR)tie_routing.tcl
 route_files_lp = $(TOOLS_DIR)tie_routing.tcl
 

@@ -5,7 +5,7 @@ PROJECT_DIR ?= $(abspath $(VIEWS_TOOLS)..)
 BUILD_DIR ?= $(PROJECT_DIR)/build/needlefish_na
 SHELL = /bin/bash
 
-# Revision whose results and constraints are handed off: base, eco, compact, third, fourth or fifth
+# Revision whose results and constraints are handed off: base, eco, compact, third, fourth, fifth or lp
 REVISION ?= base
 VIEWS_RESULTS_base = $(BUILD_DIR)/layout/results/ihp-sg13g2/needlefish_na/base
 VIEWS_RESULTS_eco = $(ECO_RESULTS)
@@ -13,16 +13,18 @@ VIEWS_RESULTS_compact = $(BUILD_DIR)/layout/results/ihp-sg13g2/needlefish_na/com
 VIEWS_RESULTS_third = $(THIRD_RESULTS)
 VIEWS_RESULTS_fourth = $(FOURTH_RESULTS)
 VIEWS_RESULTS_fifth = $(FIFTH_RESULTS)
+VIEWS_RESULTS_lp = $(BUILD_DIR)/layout/results/ihp-sg13g2/needlefish_na/lp
 VIEWS_SDC_base = $(PROJECT_DIR)/flow/sdc
 VIEWS_SDC_eco = $(PROJECT_DIR)/eco/sdc
 VIEWS_SDC_compact = $(PROJECT_DIR)/flow/compact/sdc
 VIEWS_SDC_third = $(PROJECT_DIR)/eco/sdc
 VIEWS_SDC_fourth = $(PROJECT_DIR)/eco/sdc
 VIEWS_SDC_fifth = $(PROJECT_DIR)/eco/sdc
+VIEWS_SDC_lp = $(PROJECT_DIR)/flow/compact/sdc
 VIEWS_RESULTS = $(VIEWS_RESULTS_$(REVISION))
 VIEWS_SDC = $(VIEWS_SDC_$(REVISION))
 ifeq ($(VIEWS_RESULTS),)
-$(error REVISION must be base, eco, compact, third, fourth or fifth, not '$(REVISION)')
+$(error REVISION must be base, eco, compact, third, fourth, fifth or lp, not '$(REVISION)')
 endif
 
 VIEWS_DIR = $(BUILD_DIR)/views/$(REVISION)
@@ -47,8 +49,8 @@ VIEWS_FILES = $(addprefix $(VIEW),.odb .def .v .gds .lef) $(VIEWS_MODES:%=$(VIEW
 	$(VIEWS_CORNERS:%=$(VIEW)_%.lib) $(VIEWS_RC_CORNERS:%=$(VIEW)_%.spef)
 VIEWS_CHECKS = odb def gds netlist lef $(VIEWS_MODES:%=sdc_%) $(VIEWS_CORNERS:%=liberty_%) $(VIEWS_RC_CORNERS:%=spef_%)
 
-# The steppings that carry spare cells also hand off their spare map
-VIEWS_SPARE_REVISIONS = fourth fifth
+# The revisions that carry spare cells also hand off their spare map
+VIEWS_SPARE_REVISIONS = fourth fifth lp
 VIEWS_SPARES = $(filter $(REVISION),$(VIEWS_SPARE_REVISIONS))
 VIEWS_BAD_SPARE = spare_i00_nand2_1_0
 ifneq ($(VIEWS_SPARES),)
