@@ -43,7 +43,7 @@ early: $(PLACED_DEF)
 
 # Floorplan targets on the placed design
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(addprefix --config ,$(LAYOUT_CONFIGS)) \
-	--netlist $(SYNTH_NETLIST) --fastroute flow/scripts/fastroute.tcl \
+	--netlist $(LAYOUT_NETLIST) --fastroute flow/scripts/fastroute.tcl \
 	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
@@ -57,6 +57,7 @@ CHAIN_SPREAD_eco = 1
 CHAIN_SPREAD_third = 10
 CHAIN_SPREAD_fourth = 16
 CHAIN_SPREAD_fifth = 16
+CHAIN_SPREAD_lp = 1
 
 check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --max-spread $(CHAIN_SPREAD_$(LAYOUT_VARIANT))
@@ -418,6 +419,65 @@ loop-report:
 		openroad -no_init -exit -threads 4 -log $(LOOP_DIR)/extract.log scripts/extract_corners.tcl > /dev/null && \
 	LOOP_DEF=$(VIEWS_RESULTS)/6_final.def LOOP_SPEF=$(LOOP_DIR)/spef/slow.spef LOOP_SDC=$(VIEWS_SDC)/func.sdc \
 		openroad -no_init -exit -threads 4 -log $(LOOP_DIR)/loop.log scripts/report_loop.tcl | grep '^Loop:'
+
+# Low-power revision: its own RTL and synthesis, laid out in the base's outline with the base's pins,
+# spare islands designed in, and the project's checks on its layout
+LP_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/lp
+LP_SIGNOFF_CONFIG = signoff/needlefish_na_lp.toml
+LP_CHECKS_DIR = $(BUILD_DIR)/checks_lp
+LP_POWER_DIR = build/signoff/lp_power
+LP = $(MAKE) --no-print-directory LAYOUT_VARIANT=lp CHECK_RESULTS=$(LP_RESULTS) CHECKS_DIR=$(LP_CHECKS_DIR) \
+	CLOCK_SDC_DIR=$(PROJECT_DIR)/flow/compact/sdc CLOCK_MAX_SLEW=0.8 CHECK_RTL_DIR=$(LP_RTL_DIR) \
+	CHECK_SYNTH_NETLIST=$(LP_SYNTH_NETLIST)
+
+.PHONY: lp lp-early lp-routed lp-checks lp-floorplan-final lp-ties lp-ties-self lp-census lp-power
+
+# Its layout through the final GDS, and its timing in each mode at each corner alone
+lp:
+	$(LP) final layout-report
+
+# Its constraints and taps on the placed layout, and its floorplan targets
+lp-early:
+	$(LP) placed-report check-floorplan
+	signoff run $(LP_SIGNOFF_CONFIG) --early $(BUILD_DIR)/needlefish_na_lp_placed.def
+
+# Its routed-layout gate, against its own rows of the pending list
+lp-routed:
+	$(LP) check-routed
+
+# Clocks, hold cells, scan shift, equivalence, floorplan targets and tie layers of its final layout
+lp-checks:
+	$(LP) CHECK_STAGE=6_final check-clocks check-hold-cells scan-shift equiv
+	$(LP) CHECK_STAGE=6_final lp-floorplan-final
+	$(MAKE) --no-print-directory lp-ties
+
+lp-floorplan-final: $(CHECK_DEF)
+	$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --max-spread $(CHAIN_SPREAD_lp)
+
+# No spare tie net may have wire above Metal2, so that a fix cuts a spare off its tie in Metal1 and
+# Metal2 alone
+lp-ties:
+	python3 scripts/check_tie_layers.py --def $(LP_RESULTS)/6_final.def
+
+# Show the tie check failing on a copy whose first tie net has one wire moved up to Metal3
+lp-ties-self:
+	mkdir -p $(LP_CHECKS_DIR)/bad
+	awk '!done && /^ *- spare_i[0-9]*_low_[0-9]* /{tie=1} tie && sub(/NEW Metal2 /, "NEW Metal3 "){done=1; tie=0} {print}' \
+		$(LP_RESULTS)/6_final.def > $(LP_CHECKS_DIR)/bad/ties.def
+	if python3 scripts/check_tie_layers.py --def $(LP_CHECKS_DIR)/bad/ties.def; then \
+		echo "lp-ties-self: the check passed a tie net on Metal3"; exit 1; \
+	else \
+		echo "lp-ties-self: the check failed the tie net on Metal3, as it must"; \
+	fi
+
+# Buffers of the clock tree by the edges that they see, and the landing units' gates against their sinks
+lp-census:
+	python3 scripts/clock_census.py --def $(LP_RESULTS)/6_final.def
+
+# Power on the workload by the sign-off command's power check alone, and its breakdown
+lp-power:
+	signoff run $(LP_SIGNOFF_CONFIG) --only power --out $(LP_POWER_DIR)
+	python3 scripts/power_breakdown.py $(LP_POWER_DIR)
 
 # Whole sign-off of every revision: each layout to GDS, the project's checks, then the command
 # Build its prerequisites one at a time in the order listed, even under -j. The checks reach the layout
