@@ -7,10 +7,17 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../config.mk
 export SDC_FILE = $(FLOW_DIR)compact/sdc/flow.sdc
 
 # Floorplan
-# The base's outline, core, band grid and pins. The SRAMs' pin edges and the routing SRAMs' east
-# edge are put just past a line of the global router's gcell grid, as in the compact derivative, and
-# the pins keep the base's places, which follow the grid without that alignment.
+# The base's outline, core, column widths and pins. Each routing SRAM stands centred on its band's
+# channel instead of at the band's foot: the channel (235.93 um) is taller than the routing SRAM
+# (191.34 um), so the two SRAM columns never block the same height, and the north-south wires that
+# had only the centre column beside the SRAM rows find the routing column or the channel open. That
+# took the global route from 25 to 3 overflowing gcell edges. Every SRAM pin edge is put just past a
+# line of the global router's gcell grid, as in the compact derivative, but the west strip keeps its
+# width, since aligning the routing SRAMs' east edge took 3.84 um from it and the strip overflowed.
+# The pins keep the base's places, which follow the grid without any of this.
 export BAND_GCELL_GRID = 7.2
+export BAND_GCELL_WEST = keep
+export BAND_ROUTE_PLACE = channel
 export IO_CONSTRAINTS = $(FLOW_DIR)scripts/pins_base.tcl
 
 # Placement

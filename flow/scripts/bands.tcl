@@ -33,7 +33,12 @@ proc gcell_residue {v} {
     set r [expr {fmod($v, $pitch)}]
     expr {$r > $pitch / 2 ? $r - $pitch : $r}
 }
-if {$gcell > 0} {
+# BAND_GCELL_WEST set to keep leaves the west strip its width and the east edge where it falls.
+set west_align [expr {[info exists ::env(BAND_GCELL_WEST)] ? $::env(BAND_GCELL_WEST) : "align"}]
+if {$west_align ni {align keep}} {
+    utl::error FLW 915 "BAND_GCELL_WEST is $west_align, not align or keep"
+}
+if {$gcell > 0 && $west_align eq "align"} {
     # Widest west strip up to the current one whose routing SRAM's east edge lands inside the gcell
     # just past a line, on the 0.48 um site grid
     set aligned 0
@@ -137,6 +142,10 @@ for {set j 0} {$j < $bands} {incr j} {
     lappend channel_y1 $upper
     if {$route_place eq "foot"} {
         lappend route_y $lower
+    } elseif {$gcell > 0} {
+        # Centred on the channel, with its pin edge on the gcell grid as the counter SRAMs' are
+        lappend route_y [gcell_y [expr {($lower + $counter_height + $upper - $route_height) / 2}] $route_height 1 \
+            [expr {$y0 + 20.25}] lower]
     } else {
         lappend route_y [row_y [expr {($lower + $counter_height + $upper - $route_height) / 2}]]
     }
@@ -149,7 +158,7 @@ if {$gcell > 0} {
     for {set j 0} {$j < $bands} {incr j} {
         set lower [lindex $lower_y $j]
         puts [format "Bands: band %d pin edges %.2f past the gcell line at the routing SRAM, %.2f at counter SRAM %d, %.2f at counter SRAM %d; channel %.2f um" \
-            $j [gcell_residue [expr {$lower + $route_height}]] [gcell_residue [expr {$lower + $counter_height}]] \
+            $j [gcell_residue [expr {[lindex $route_y $j] + $route_height}]] [gcell_residue [expr {$lower + $counter_height}]] \
             [expr {2 * $j}] [expr {-[gcell_residue [lindex $upper_y $j]]}] [expr {2 * $j + 1}] \
             [expr {[lindex $channel_y1 $j] - [lindex $channel_y0 $j]}]]
     }
