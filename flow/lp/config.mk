@@ -56,3 +56,7 @@ export ROUTED_SETUP_MARGIN = 0.3
 export PRE_CTS_TCL = $(FLOW_DIR)scripts/pre_cts_gates.tcl
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_ROOTS = u_unit_gate
+# The SRAMs' early branches may reach 800 um for a tap, and take a second buffer from an earlier one,
+# since behind the landing units' gates the free-running tree near the counter SRAMs has few nets.
+export SRAM_CLOCK_REACH = 800
+export SRAM_CLOCK_CHAIN = 1

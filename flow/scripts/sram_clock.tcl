@@ -50,17 +50,19 @@ foreach net $taps {
 }
 puts "SRAM clock: [llength $taps] nets of the tree can take a branch"
 
-# Pick the tap within 300 um whose arrival plus the branch comes nearest the target
+# Pick the tap within reach (300 um unless SRAM_CLOCK_REACH sets it) whose arrival plus the branch
+# comes nearest the target
 # The short reach keeps the slew on the branch's wire near that of the tree. The branch is first
 # taken as 0.15 ns and 0.2 ns per mm, and later as measured.
+set reach [expr {[info exists ::env(SRAM_CLOCK_REACH)] ? $::env(SRAM_CLOCK_REACH) : 300}]
 proc pick_tap {x y offset per_um used} {
-    upvar taps taps tap_arrival tap_arrival tap_place tap_place target target
+    upvar taps taps tap_arrival tap_arrival tap_place tap_place target target reach reach
     set best ""
     foreach net $taps {
         if {[llength [$net getITerms]] + [dict get $used $net] > 8} continue
         lassign [dict get $tap_place $net] tap_x tap_y
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
-        if {$distance > 300} continue
+        if {$distance > $reach} continue
         set miss [expr {abs([dict get $tap_arrival $net] + $offset + $per_um * $distance - $target)}]
         if {$best eq "" || $miss < $best_miss} {
             set best $net
@@ -145,8 +147,90 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$moved} break
 }
 
+# Where a branch still misses, put a second cell in it halfway, a buffer or a delay cell, fed from
+# its own tap or from the latest tap that is early enough, whichever lands nearest the target
+# Behind gates that clock whole units, as in the low-power revision, the free-running tree near an
+# SRAM can hold few nets with room, all late or all early. SRAM_CLOCK_CHAIN set to 1 allows this.
+proc try_chain {buffer source master} {
+    set block [ord::get_db_block]
+    set box [$buffer getBBox]
+    set driver [[$source getFirstOutput] getInst]
+    set tap_box [$driver getBBox]
+    set name [string range [$buffer getName] [string length clk_sram_buffer_] end]
+    set chain [odb::dbInst_create $block $master clk_sram_chain_$name]
+    $chain setLocation [expr {([$tap_box xMin] + [$box xMin]) / 2}] [expr {([$tap_box yMin] + [$box yMin]) / 2}]
+    $chain setPlacementStatus PLACED
+    set chain_net [odb::dbNet_create $block clk_sram_chain_net_$name]
+    $chain_net setSigType CLOCK
+    [$chain findITerm A] connect $source
+    [$chain findITerm X] connect $chain_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $chain_net
+    return $chain
+}
+proc drop_chain {buffer chain tap} {
+    set chain_net [[$chain findITerm X] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    odb::dbInst_destroy $chain
+    odb::dbNet_destroy $chain_net
+}
+set chains {}
+if {[info exists ::env(SRAM_CLOCK_CHAIN)] && $::env(SRAM_CLOCK_CHAIN)} {
+    set chain_masters [list $branch_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]]
+    estimate_parasitics -placement
+    dict for {buffer branch} $branches {
+        lassign $branch tap iterm
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set arrival [rise_arrival $pin slow]
+        if {abs($arrival - $target) <= 0.1} continue
+        set box [$buffer getBBox]
+        set sources [list $tap]
+        set early ""
+        foreach net $taps {
+            if {[llength [$net getITerms]] + [dict get $used $net] > 8} continue
+            lassign [dict get $tap_place $net] tap_x tap_y
+            if {(abs($tap_x - [$box xMin]) + abs($tap_y - [$box yMin])) / 1000.0 > $reach} continue
+            set tap_time [dict get $tap_arrival $net]
+            if {$tap_time > $target - 0.4} continue
+            if {$early eq "" || $tap_time > [dict get $tap_arrival $early]} {
+                set early $net
+            }
+        }
+        if {$early ne "" && $early ne $tap} {
+            lappend sources $early
+        }
+        set best ""
+        set best_miss [expr {abs($arrival - $target)}]
+        foreach source $sources {
+            foreach master $chain_masters {
+                set chain [try_chain $buffer $source $master]
+                estimate_parasitics -placement
+                set miss [expr {abs([rise_arrival $pin slow] - $target)}]
+                drop_chain $buffer $chain $tap
+                if {$miss < $best_miss} {
+                    set best [list $source $master]
+                    set best_miss $miss
+                }
+            }
+        }
+        if {$best eq ""} continue
+        lassign $best source master
+        lappend chains [try_chain $buffer $source $master]
+        dict incr used $tap -1
+        dict incr used $source
+        dict set branches $buffer [list $source $iterm]
+        puts [format "SRAM clock: %s through a %s from %s, %.3f ns off the aim for %.3f ns" [$buffer getName] \
+            [$master getName] [$source getName] $best_miss [expr {abs($arrival - $target)}]]
+    }
+}
+global_connect
+
 # Report the lead of every SRAM clock pin, and keep the repairs off the branches
 estimate_parasitics -placement
+foreach chain $chains {
+    $chain setDoNotTouch 1
+}
 dict for {buffer branch} $branches {
     $buffer setDoNotTouch 1
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
