@@ -131,16 +131,22 @@ def main():
     say("leaves by load: " + ", ".join(f"{n}:{c}" for n, c in sorted(leaves.items())) +
         f" ({sum(leaves.values())} leaves)")
 
-    # Where each named gate stands against the cells that it clocks
+    # Where each named gate stands against the flops of its whole subtree, gates below it included
+    def subtree(gate):
+        flops = []
+        for member in gate_sinks.get(gate, []):
+            flops.extend(subtree(member) if member in gates else [member])
+        return flops
+
     pattern = re.compile(args.units)
     for gate in sorted(g for g in gates if pattern.search(g)):
-        members = [cells[m] for m in gate_sinks.get(gate, []) if m in cells]
+        members = [cells[m] for m in subtree(gate) if m in cells]
         if not members:
             continue
         cx = sum(m[1] for m in members) / len(members)
         cy = sum(m[2] for m in members) / len(members)
         gx, gy = cells[gate][1], cells[gate][2]
-        say(f"{gate}: {len(members)} cells below, gate {(abs(gx - cx) + abs(gy - cy)) / args.dbu:.1f} um "
+        say(f"{gate}: {len(members)} flops below, gate {(abs(gx - cx) + abs(gy - cy)) / args.dbu:.1f} um "
             f"from their centre ({cx / args.dbu:.1f}, {cy / args.dbu:.1f})")
     return 0
 
