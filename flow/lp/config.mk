@@ -39,17 +39,6 @@ export SPARE_HOT_ISLANDS = u_config.status_index,u_config.status_clear,u_config.
 	g_landing[3].u_landing.clamp g_landing[4].u_landing.clamp g_landing[5].u_landing.clamp \
 	g_landing[6].u_landing.clamp g_landing[7].u_landing.clamp u_crossbar. u_bank_switch.
 
-# Routing
-# The spares' tie nets stay on Metal2, with Metal1 only at the pins, in both routers.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/tie_routing.tcl
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/tie_routing.tcl
-
-# Repair
-# Keep 10% of the 0.8 ns transition limit for routing, and aim setup 0.3 ns past zero after
-# detailed routing, as the compact derivative does.
-export SLEW_MARGIN = 10
-export ROUTED_SETUP_MARGIN = 0.3
-
 # Clock tree
 # Every clock gate is moved to the centre of the flops that it clocks before the tree is built, and
 # each landing unit's gate to the centre of its whole subtree.
@@ -60,3 +49,18 @@ export CLOCK_GATE_ROOTS = u_unit_gate
 # since behind the landing units' gates the free-running tree near the counter SRAMs has few nets.
 export SRAM_CLOCK_REACH = 800
 export SRAM_CLOCK_CHAIN = 1
+
+# Routing
+# The spares' tie nets stay on Metal2, with Metal1 only at the pins, in both routers.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/tie_routing.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/tie_routing.tcl
+
+# Repair
+# Keep 10% of the 0.8 ns transition limit for routing, and aim setup 0.3 ns past zero after
+# detailed routing, as the compact derivative does. The repair after routing mends slew against
+# 0.7 ns: it extracts at nominal capacitance, and sign-off's slow corner, at 1.12 times that, read
+# 0.821 ns on a 420 um net that a nand2_1 drove, which no repair had seen over its limit. With 20%
+# kept at every repair instead, the reset tree's shift-mode recovery from rst_n missed by 0.188 ns.
+export SLEW_MARGIN = 10
+export ROUTED_SETUP_MARGIN = 0.3
+export ROUTED_MAX_TRANSITION = 0.7
