@@ -101,6 +101,21 @@ Fifth, final                     ECO         +0.036    0         +0.015     0   
 Fifth, final                     signed off  +0.102    0         +0.016     pass   1.721       0, 0
 ===============================  ==========  ========  ========  =========  =====  ==========  =====================
 
+The low-power revision's runs (``lp.rst``): its own RTL in the base's outline
+with the second stepping's constraints and spares designed in. Flow rows are
+the flow's own report at each corner alone, sign-off rows the sign-off
+command's timing and layout groups:
+
+================================  ==========  ========  ========  =========  ===========  =====  ==========  ========
+Run                               Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow     DRC    Area (mm2)  Power
+================================  ==========  ========  ========  =========  ===========  =====  ==========  ========
+A. Stand-in RTL, tied spare gate  routed      +0.057    0         +0.069     30 tracks    0      1.746       38.84 mW
+B. lp RTL, stock tree             routed      +0.003    0         +0.017     28 tracks    0      1.770       35.01 mW
+C. Gates moved, slew aim 0.2 ns   routed      +0.103    0         +0.080     39 tracks    0      1.783       33.56 mW
+E. Routing SRAMs at channels      routed      +0.116    0         +0.082     4 tracks     0      1.766       33.40 mW
+F. Routed slew aim 0.7 ns         sign-off    +0.181    0         +0.078     4 tracks     0      1.766       33.40 mW
+================================  ==========  ========  ========  =========  ===========  =====  ==========  ========
+
 Records: ``sizing.rst`` (queue depth), ``placement.rst`` (floorplan and
 placement), ``cts_route.rst`` (clock tree, reset tree and routing),
 ``signoff_first.rst`` (the first sign-off runs and their fixes),
@@ -113,4 +128,5 @@ whole runs), ``release.rst`` (the release runs of both configurations), ``compac
 (the compact derivative's floorplan and runs), ``third.rst`` and
 ``timing_third.rst`` (the third stepping's runs and timing summary),
 ``fourth_fifth.rst``, ``timing_fourth.rst`` and ``timing_fifth.rst`` (the
-fourth and fifth steppings' runs and timing summaries).
+fourth and fifth steppings' runs and timing summaries), ``power.rst`` (power
+breakdowns), ``lp.rst`` (the low-power revision's runs).
