@@ -120,10 +120,18 @@ CI_BASE = placed-report check-floorplan check-floorplan-self early \
 CI_COMPACT = compact-early compact compact-routed compact-checks function unit xcheck \
 	fifth-mutants fifth-mutants-self fifth-mutant-equiv fifth-mutant-equiv-self
 
-.PHONY: ci-base ci-compact
+# The low-power revision runs as a third stream: its own synthesis and layout, its gates' proofs,
+# the lock-step test and the mutants of its power logic.
+CI_LP = lp-early lp lp-routed lp-checks lp-ties-self lp-bench lp-lockstep lp-mutants lp-mutants-self \
+	lp-equiv lp-equiv-self
+
+.PHONY: ci-base ci-compact ci-lp
 ci: lock
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-base ci-compact
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-base ci-compact ci-lp
+
+ci-lp:
+	$(MAKE) --no-print-directory -j1 $(CI_LP)
 
 ci-base:
 	$(MAKE) --no-print-directory -j1 $(CI_BASE)
