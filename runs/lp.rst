@@ -95,11 +95,16 @@ E. The routing SRAMs stand centred on their channels, with their pin edge on
 
        [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
 
-   Two lie in gcells that an SRAM edge cuts 5 um in (routing SRAM 0's east
-   edge at x = 921.6 um, capacity 5, and the landing column's west edge at x
-   = 1166.4 um, capacity 7), and one in channel 3, where landing unit 6's
-   cells stand densest. The landing column stays flush with the east edge,
-   as the floorplan check asks, so its west edge cannot move onto the grid.
+   All three lie at SRAM corners, in the router's last pass: the gcell at
+   routing SRAM 0's south-east corner (x = 921.6 um, y = 295.2 um), which the
+   SRAM's east edge cuts 5 um in and its back 3.8 um, with a vertical
+   capacity of 5; the gcell at counter SRAM 7's north-west corner (x = 1166.4
+   um, y = 2714.4 um), which the landing column's west edge cuts 5.2 um in,
+   with 7; and the gcell beside it along SRAM 7's pin edge (x = 1346.4 um),
+   one horizontal track over. The landing column stays flush with the east
+   edge, as the floorplan check asks, so its west edge cannot move onto the
+   grid, and a routing SRAM's height (191.34 um) lets only one of its edges
+   lie on it.
    The sign-off command's timing group passed but for electrical, on 3 pins
    of one 420 um net driven by a nand2_1::
 
@@ -162,9 +167,29 @@ flops. All 490 tie nets lie on Metal2, with Metal1 at the pins
 (``make lp-ties``, which fails on any tie wire above Metal2). Closed, the 70
 spare gates draw 0.13 mW.
 
+Shared scripts
+--------------
+
+The band script (``BAND_GCELL_WEST``, the gcell alignment at channel height),
+the SRAM clock script (``SRAM_CLOCK_REACH``, ``SRAM_CLOCK_CHAIN``) and the
+routed repair hook (``ROUTED_MAX_TRANSITION``) keep their old behaviour when
+these settings are unset. ``make final`` and ``make final
+LAYOUT_VARIANT=compact`` at commit ``e201f23`` rebuilt both final DEFs byte for
+byte as released (``d419f080...`` and ``85e69b5f...``).
+
 Not met and not run
 -------------------
 
-- Global routing ends 3 gcell edges over by 4 tracks, not zero.
-- The clock tree's skew at the tree stage is 0.33 ns, over the -max_skew
-  of 0.25 ns that the builder reports as passed.
+- Global routing ends 3 gcell edges over by 4 tracks, not zero
+  (``lp_global_route_overflow`` in ``signoff/pending``).
+- The tree builder reports 0.33 ns of skew at the tree stage and passes it
+  against its -max_skew of 0.25 ns; the sign-off command's clocks group
+  passes, with the port registers within 0.246 ns of the mean.
+- Of the sign-off command, the early run and the timing, layout and logic
+  groups were run on run F's layout, and each passed. The function group
+  (bench, coverage, mutants, gate-level simulation), the DRC and LVS decks
+  and a whole run were not. The bench of ``lp/design.json`` is the fifth
+  stepping's patched bench, which ``make fifth-sources`` writes.
+- The power figure is the sign-off command's. Counted access by access, as
+  the review of the power plan asks beside it (L2), the counter SRAMs draw
+  34.26 mW, not 15.05 mW.
