@@ -127,9 +127,11 @@ ci: lock
 
 ci-base:
 	$(MAKE) --no-print-directory -j1 $(CI_BASE)
+	$(MAKE) --no-print-directory released-layouts RELEASED="base eco third fourth fifth"
 
 ci-compact:
 	$(MAKE) --no-print-directory -j1 $(CI_COMPACT)
+	$(MAKE) --no-print-directory released-layouts released-layouts-self RELEASED=compact
 
 # Compact derivative: the same netlist in the smaller outline, with the project's checks on its layout
 COMPACT_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/compact
@@ -295,7 +297,7 @@ FIFTH_CHECKS = $(MAKE) --no-print-directory CHECK_RESULTS=$(FIFTH_RESULTS) CHECK
 FIFTH_REPORTS = $(LAYOUT_DIR)/reports/ihp-sg13g2/needlefish_na/fifth
 FIFTH_LOGS = $(LAYOUT_DIR)/logs/ihp-sg13g2/needlefish_na/fifth
 
-.PHONY: lp-bench fifth-early fifth-routed fifth-equiv fifth-checks fifth-floorplan-self fifth-function fifth-mutants \
+.PHONY: released-layouts released-layouts-self lp-equiv lp-equiv-self lp-bench fifth-early fifth-routed fifth-equiv fifth-checks fifth-floorplan-self fifth-function fifth-mutants \
 	fifth-mutants-self fifth-masks fifth-masks-self spare-picture
 
 # Constraints and taps on the layout with the fix connected, before it is routed
@@ -361,6 +363,46 @@ fifth-mutants-self: fifth-sources
 	fi; \
 	echo "fifth-mutants-self: the check failed on the four survivors, as it must"
 
+# Landing-unit gate (P2) against the twice-patched RTL: three proofs of the equivalence check
+LP_EQUIV = bash tools/lp_equiv.sh
+lp-equiv: fifth-sources
+	$(LP_EQUIV) $(FIFTH_DIR)/rtl lp/rtl tests/cases/lp_equiv_variants.txt $(BUILD_DIR)/lp/equiv
+
+# The unit proof must fail on a copy that drops the queue from the gate's enable
+LP_EQUIV_BAD = unit_no_queue
+lp-equiv-self: fifth-sources
+	rm -rf $(BUILD_DIR)/lp/equiv_bad_rtl && mkdir -p $(BUILD_DIR)/lp/equiv_bad_rtl
+	cp lp/rtl/*.sv $(BUILD_DIR)/lp/equiv_bad_rtl/
+	python3 scripts/apply_mutant.py tests/cases/lp_mutants.txt $(LP_EQUIV_BAD) lp/rtl $(BUILD_DIR)/lp/equiv_bad_rtl
+	@if $(LP_EQUIV) $(FIFTH_DIR)/rtl $(BUILD_DIR)/lp/equiv_bad_rtl tests/cases/lp_equiv_variants.txt \
+		$(BUILD_DIR)/lp/equiv_bad > $(BUILD_DIR)/lp/equiv_bad.log 2>&1; then \
+		cat $(BUILD_DIR)/lp/equiv_bad.log; echo "lp-equiv-self: the proofs passed $(LP_EQUIV_BAD)"; exit 1; \
+	fi; \
+	grep -E '^(pass|FAIL|[0-9]+ passed)' $(BUILD_DIR)/lp/equiv_bad.log; \
+	if ! grep -q '^FAIL  unit' $(BUILD_DIR)/lp/equiv_bad.log || ! grep -q '^2 passed, 1 failed$$' $(BUILD_DIR)/lp/equiv_bad.log; then \
+		echo "lp-equiv-self: the proofs failed, but not on the unit alone"; exit 1; \
+	fi; \
+	echo "lp-equiv-self: the unit proof failed $(LP_EQUIV_BAD), as it must"
+
+# The six released configurations' final DEFs against their recorded SHA-256. RELEASED names those
+# built so far: CI checks each stream's own at its end, and make signoff checks all six.
+RELEASED_LIST = tests/cases/released_layouts.sha256
+RELEASED ?= base eco compact third fourth fifth
+RELEASED_DIR = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na
+RELEASED_CHECK = python3 scripts/check_released.py --results $(RELEASED_DIR)
+released-layouts:
+	$(RELEASED_CHECK) --list $(RELEASED_LIST) $(RELEASED)
+
+# Show the check failing on a list with one recorded hash changed
+released-layouts-self:
+	mkdir -p $(BUILD_DIR)
+	sed '0,/^[0-9a-f]/s/^\([0-9a-f]\)/\1\1/' $(RELEASED_LIST) | sed 's/^\([0-9a-f]\{64\}\)[0-9a-f]/\1/' > $(BUILD_DIR)/bad_released.sha256
+	if $(RELEASED_CHECK) --list $(BUILD_DIR)/bad_released.sha256 $(RELEASED); then \
+		echo "released-layouts-self: the check passed a changed hash"; exit 1; \
+	else \
+		echo "released-layouts-self: the check failed the changed hash, as it must"; \
+	fi
+
 # Low-power revision: the locked bench, with the third and fifth steppings' patches, on its RTL tree
 LP_BENCH_DIR = $(BUILD_DIR)/lp/bench
 lp-bench: fifth-sources
@@ -368,6 +410,42 @@ lp-bench: fifth-sources
 	cp -r lp/rtl $(LP_BENCH_DIR)/rtl
 	cp -r $(FIFTH_DIR)/tb $(LP_BENCH_DIR)/tb
 	BUILD_DIR=$(LP_BENCH_DIR)/build bash $(LP_BENCH_DIR)/tb/run_bench.sh
+
+# Low-power revision: lock-step runs of lp/rtl against the twice-patched RTL through the fifth
+# stepping's testbench and the scan run, with the power-logic checks of tests/lp, and mutants of its
+# power logic through the same runs. Each prints its run time.
+LP_RTL_DIR = $(PROJECT_DIR)/lp/rtl
+LP_RUNS = tests/cases/lp_bench_runs.txt
+LP_MUTANTS = bash tools/mutants_run.sh
+LP_MUTANT_ARGS = $(LP_RUNS) $(LP_RTL_DIR) $(FIFTH_DIR)/tb -
+LP_SURVIVORS = unit_no_clearing unit_no_room unit_no_rvalid unit_no_clamp unit_no_clear busy_no_ring \
+	settled_ready_before unit_settled_any_lane sram_gated
+
+.PHONY: lp-lockstep lp-mutants lp-mutants-self
+lp-lockstep: fifth-sources
+	@start=$$(date +%s); \
+	bash tools/lockstep_run.sh lp-lockstep $(BUILD_DIR)/lp_lockstep $(FIFTH_RTL_DIR) $(LP_RTL_DIR) $(FIFTH_DIR)/tb $(LP_RUNS); \
+	status=$$?; echo "lp-lockstep: $$(( $$(date +%s) - start )) s"; exit $$status
+
+lp-mutants: fifth-sources
+	@start=$$(date +%s); \
+	$(LP_MUTANTS) lp-mutants tests/cases/lp_mutants.txt $(LP_MUTANT_ARGS) $(BUILD_DIR)/lp_mutants $(FIFTH_RTL_DIR); \
+	status=$$?; echo "lp-mutants: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The same check must fail on the equivalent mutants, and name each survivor
+lp-mutants-self: fifth-sources
+	@start=$$(date +%s); \
+	if $(LP_MUTANTS) lp-mutants-self tests/cases/lp_mutants_bad.txt $(LP_MUTANT_ARGS) $(BUILD_DIR)/lp_mutants_self \
+		$(FIFTH_RTL_DIR) > $(BUILD_DIR)/lp_mutants_self.log 2>&1; then \
+		cat $(BUILD_DIR)/lp_mutants_self.log; \
+		echo "lp-mutants-self: the check passed mutants that change nothing"; exit 1; \
+	fi; \
+	cat $(BUILD_DIR)/lp_mutants_self.log; \
+	echo "lp-mutants-self: $$(( $$(date +%s) - start )) s"; \
+	if ! grep -q '^lp-mutants-self: survivors: $(LP_SURVIVORS)$$' $(BUILD_DIR)/lp_mutants_self.log; then \
+		echo "lp-mutants-self: the check failed, but not on the nine survivors"; exit 1; \
+	fi; \
+	echo "lp-mutants-self: the check failed on the nine survivors, as it must"
 
 # Masks that the fix changed: the shapes of each layer against the fourth stepping's
 FIFTH_MASKS = python3 scripts/compare_masks.py --held Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
@@ -490,6 +568,7 @@ signoff: final layout-report check-floorplan check-routed check-clocks check-hol
 		fourth fourth-report fourth-routed fourth-equiv fourth-checks \
 		fifth fifth-report fifth-routed fifth-equiv fifth-checks fifth-masks
 	$(MAKE) --no-print-directory -j1 compact compact-routed compact-checks
+	$(MAKE) --no-print-directory released-layouts
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF_CONFIG)
 	signoff run $(COMPACT_SIGNOFF_CONFIG)

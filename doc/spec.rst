@@ -871,17 +871,26 @@ arrives. The gate is open in a cycle in which any of these holds:
 - the queue's room flag is low.
 
 In every other cycle no register of the unit would change, so P2 keeps the
-state exactly and is proved equal to the twice-patched RTL. P1 changes the
+state exactly. ``make lp-equiv`` proves it equal to the twice-patched RTL
+unit by unit, since every source outside the landing unit is unchanged. The
+twice-patched ring wraps its tail pointer in every cycle, which changes the
+pointer only at values 10 to 15 that reset never reaches, and the gated unit
+holds it there. The proof therefore first shows, from reset, that each
+combine queue equals a copy that leaves the pointer alone when nothing is
+allocated, then compares the two landing units with those copies register
+for register, with the clock gates read as enables. P1 changes the
 state of registers that are not read, so the bench, a lock-step test against
 the twice-patched RTL and mutants carry it. The drain request is captured on
 the unit's input clock, and the gate opens at the next edge, in time for the
 issue stage, so no input port reaches the new gate's enable. The drain
 address gate's enable comes from ``drn_valid`` as before.
 
-Two terms of the list, the clear running and the queue's room flag low with
-an empty ring, add nothing in any state that reset can reach. They make the
-enable cover every state, so that the two designs match register for
-register.
+Several terms of the list overlap in the states that reset can reach, and
+two of them, the clear running and the queue's room flag low with an empty
+ring, add nothing there at all. They make the enable cover every state, so
+that the two designs match register for register. The mutants that drop an
+overlapping term are listed with their reasons beside the lock-step test's
+mutants.
 
 Scan shift opens every gate (``scan_en`` on SCE), so the chains see the same
 flops. Reset is asynchronous and needs no clock. In the spare-cell islands a
