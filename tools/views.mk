@@ -53,6 +53,10 @@ VIEWS_CHECKS = odb def gds netlist lef $(VIEWS_MODES:%=sdc_%) $(VIEWS_CORNERS:%=
 VIEWS_SPARE_REVISIONS = fourth fifth lp
 VIEWS_SPARES = $(filter $(REVISION),$(VIEWS_SPARE_REVISIONS))
 VIEWS_BAD_SPARE = spare_i00_nand2_1_0
+# Port whose input buffer the broken DEF loses. In the low-power revision rsp_ready keeps the buffer
+# that the flow's port buffering named, so a buffer that the layout put back is taken instead.
+VIEWS_BAD_PORT_lp = drn_addr_0
+VIEWS_BAD_PORT = $(or $(VIEWS_BAD_PORT_$(REVISION)),rsp_ready)
 ifneq ($(VIEWS_SPARES),)
 VIEWS_FILES += $(VIEW)_spares.tsv
 VIEWS_CHECKS += spare_map
@@ -173,7 +177,7 @@ view_must_fail = if $(call view_check,$(1),$(2),$(VIEWS_BAD)); then \
 views-self: views
 	mkdir -p $(VIEWS_BAD)
 	python3 $(VIEWS_SCRIPTS)/make_bad_views.py odb $(VIEW).odb $(VIEWS_BAD)/needlefish_na.odb
-	python3 $(VIEWS_SCRIPTS)/make_bad_views.py def $(VIEW).def $(VIEWS_BAD)/needlefish_na.def
+	python3 $(VIEWS_SCRIPTS)/make_bad_views.py def $(VIEW).def $(VIEWS_BAD)/needlefish_na.def --name $(VIEWS_BAD_PORT)
 	python3 $(VIEWS_SCRIPTS)/make_bad_views.py gds $(VIEW).gds $(VIEWS_BAD)/needlefish_na.gds \
 		--name RM_IHPSG13_2P_512x32_c2_bm_bist
 	python3 $(VIEWS_SCRIPTS)/make_bad_views.py netlist $(VIEW).v $(VIEWS_BAD)/needlefish_na.v
