@@ -138,6 +138,7 @@ Tree buffers                                2,628            2,529
 Buffers on every edge                       261              161
 Of these, driving one load                  110              46
 Buffers behind the landing units' gates     252              235
+Leaves, with 8 loads, with 1 to 3           1,868, 833, 108  1,916, 817, 177
 Tree buffers' power                         8.33 mW          6.99 mW
 Every-edge buffers' power                   3.97 mW          2.96 mW
 Insertion delay, slow corner (tree stage)   2.57 to 2.80 ns  2.27 to 2.60 ns
@@ -166,6 +167,16 @@ reset pins under 234 buffers) and on the scan chains, which hold 779 or 780
 flops. All 490 tie nets lie on Metal2, with Metal1 at the pins
 (``make lp-ties``, which fails on any tie wire above Metal2). Closed, the 70
 spare gates draw 0.13 mW.
+
+``make views REVISION=lp`` wrote the revision's 13 hand-off views, the spare
+map among them, and read each back, and ``views-self`` failed each read-back
+on a broken copy. The map counts all 2,394 spares free and gives the reach
+from every working cell to the nearest free spare of each kind: at most 338
+to 372 um, and 197 to 216 um for 95% of the cells. The farthest cells are
+input buffers on the west edge::
+
+    spares: 2394 spares in 70 islands, 2394 free and 0 used, 28195.776 um2, 0 tree buffers
+    spares:   sg13g2_sdfrbpq_1           84     352.2     214.7  input_port_buffer_evt_data_155
 
 Shared scripts
 --------------
