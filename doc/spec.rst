@@ -896,3 +896,41 @@ Scan shift opens every gate (``scan_en`` on SCE), so the chains see the same
 flops. Reset is asynchronous and needs no clock. In the spare-cell islands a
 spare gate clocks the island's spare flops, held closed by the first of them
 (P3), so they draw no clock power until a fix re-ties the enable by metal.
+
+Layout
+~~~~~~
+
+The revision is laid out as the flow variant ``lp`` (``flow/lp/config.mk``)
+in the base's outline and core, with the base's column widths (west strip
+121.92 um, centre column 245.07 um) and its pins at the base's places. Each
+routing SRAM stands centred on its band's channel instead of at the band's
+foot. The channel (235.93 um) is taller than a routing SRAM (191.34 um), so
+no height of the core is blocked by both SRAM columns, and a north-south wire
+finds either the routing column or the channel open beside every SRAM. Every
+SRAM pin edge lies 0.65 to 1.08 um past a line of the global router's 7.2 um
+gcell grid, as in the compact derivative. The routing SRAMs' east edge is not
+aligned, since that would take 3.84 um from the west strip.
+
+The spare islands are placed after global placement, before the scan chains
+are stitched and the reset tree is built. There are 56 on the 240 um grid and
+14 hot ones, each fixed at the nearest free place on the rows within 120 um
+of its point (400 um for a hot island, since the ``rsp_valid`` pin faces the
+strip between SRAM backs), in 4 rows of 68 sites. Besides the plan's mix, an
+island holds a spare clock gate (sg13g2_slgcp_1) whose CLK is an ordinary
+sink of the clock tree, whose SCE is ``scan_en`` and whose GATE the island's
+first spare flop holds low (P3), and 7 ties, each among the at most 8 inputs
+that it drives. Every spare flop's reset is a sink of the reset tree, and
+every spare flop is on a scan chain. The tie nets are routed on Metal2 alone,
+with Metal1 at the pins, so that a fix cuts a spare off its tie in the lowest
+layers.
+
+The clock gates are moved to the centre of the flops that they clock before
+the tree is built, and each landing unit's gate to the centre of its whole
+subtree. The tree builder then aims at a clock slew of 0.2 ns at the slow
+corner, against its own aim of about 0.1 ns, which halves the buffers that
+delay the free-running sinks on paths that see every edge. The builder moves
+gates towards its trunk as it builds. An SRAM's clock branch may reach 800 um
+for its tap, and where no tap lands within 0.1 ns of its aim, it takes a
+second buffer or a delay cell from an earlier tap. The repair after detailed
+routing mends slew against 0.7 ns, since it extracts at nominal capacitance.
+The runs are recorded in ``runs/lp.rst``.
