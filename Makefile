@@ -127,7 +127,7 @@ CI_LP = lp-early lp lp-routed lp-checks lp-ties-self lp-bench lp-lockstep lp-mut
 
 .PHONY: ci-base ci-compact ci-lp
 ci: lock
-	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory synth third-sources fifth-sources
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-base ci-compact ci-lp
 
 ci-lp:

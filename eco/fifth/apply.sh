@@ -7,9 +7,11 @@ folder=$1
 # Copy the frozen sources, then apply the third stepping's patches and this fix's
 echo "fifth: copying rtl/ and tb/ into $folder"
 mkdir -p "$folder"
-rm -rf "$folder/rtl.new" "$folder/tb.new"
-cp -r "$project/rtl" "$folder/rtl.new"
-cp -r "$project/tb" "$folder/tb.new"
+# Work in copies of this run's own, so that runs side by side do not meet
+new=new.$$
+rm -rf "$folder/rtl.$new" "$folder/tb.$new"
+cp -r "$project/rtl" "$folder/rtl.$new"
+cp -r "$project/tb" "$folder/tb.$new"
 for stepping in third fifth; do
   for part in rtl tb; do
     patch_file="$project/eco/$stepping/$part.patch"
@@ -22,16 +24,16 @@ for stepping in third fifth; do
       continue
     fi
     echo "fifth: applying eco/$stepping/$part.patch"
-    patch --quiet --forward --no-backup-if-mismatch -p1 -d "$folder/$part.new" < "$patch_file"
+    patch --quiet --forward --no-backup-if-mismatch -p1 -d "$folder/$part.$new" < "$patch_file"
   done
 done
 
 # Replace a copy only when its content changed, so that later steps see the same files
 for part in rtl tb; do
-  if [ -d "$folder/$part" ] && diff -r -q "$folder/$part" "$folder/$part.new" > /dev/null; then
-    rm -rf "$folder/$part.new"
+  if [ -d "$folder/$part" ] && diff -r -q "$folder/$part" "$folder/$part.$new" > /dev/null; then
+    rm -rf "$folder/$part.$new"
   else
     rm -rf "$folder/$part"
-    mv "$folder/$part.new" "$folder/$part"
+    mv "$folder/$part.$new" "$folder/$part"
   fi
 done
