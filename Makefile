@@ -577,12 +577,14 @@ signoff: final layout-report check-floorplan check-routed check-clocks check-hol
 		fifth fifth-report fifth-routed fifth-equiv fifth-checks fifth-masks
 	$(MAKE) --no-print-directory -j1 compact compact-routed compact-checks
 	$(MAKE) --no-print-directory released-layouts
+	$(MAKE) --no-print-directory -j1 lp lp-routed lp-checks lp-bench lp-lockstep lp-equiv
 	signoff run $(SIGNOFF_CONFIG)
 	signoff run $(ECO_SIGNOFF_CONFIG)
 	signoff run $(COMPACT_SIGNOFF_CONFIG)
 	signoff run $(THIRD_SIGNOFF_CONFIG)
 	signoff run $(FOURTH_SIGNOFF_CONFIG)
 	signoff run $(FIFTH_SIGNOFF_CONFIG)
+	signoff run $(LP_SIGNOFF_CONFIG)
 
 clean:
 	rm -rf $(BUILD_DIR)

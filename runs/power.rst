@@ -125,4 +125,69 @@ scratch copy and is not part of the project.
 Low-power revision
 ------------------
 
-Not run yet.
+Run: the power check on the final layout of the low-power revision's run F
+(``runs/lp.rst``; ``make lp`` at commit ``c66bb05`` rebuilt the same final
+DEF, SHA-256 ``011d93afa8c6cfdc...``), figure 33.400 mW against the budget of
+35.0 mW. The gate-level workload took 9,601 cycles, and the counter SRAMs'
+accesses are the fifth stepping's to the access.
+
+=====================  =======  ===============  ==================
+Class (mW)             Base     Fifth stepping   Low-power revision
+=====================  =======  ===============  ==================
+Total                  38.247   39.604           33.400
+Macros                 15.114   15.102           15.103
+Clock network          9.587    10.416           7.741
+Sequential             11.483   12.017           8.265
+Combinational          2.063    2.069            2.291
+Internal               31.684   32.624           27.454
+Switching              6.539    6.955            5.920
+Leakage                0.025    0.025            0.026
+=====================  =======  ===============  ==================
+
+By unit and kind of cell against the fifth stepping (mW):
+
+===================================  ===============  ==================  ========
+Part                                 Fifth stepping   Low-power revision  Change
+===================================  ===============  ==================  ========
+Landing units' flops                 9.239            5.941               -3.298
+  of these, the combine stage's      3.046            0.769               -2.278
+  group registers (1,568)
+  of these, over 4 uW (free-running  2.370 (451)      0.251 (50)          -2.120
+  and always-loaded)
+Landing units' clock gates           0.527 (240)      0.349 (272)         -0.178
+Clock tree's buffers                 8.949            6.999               -1.950
+  seeing every edge                  5.731 (329)      2.988 (163)         -2.743
+  seeing 0.3 to 0.95 of the edges    3.144 (618)      3.953 (672)         +0.809
+Spare cells                          1.078            0.130               -0.948
+Other flops                          2.325            2.323               -0.002
+Logic (repair, hold and port cells)  2.134            2.290               +0.156
+Counter and routing SRAMs            15.102           15.103              0
+===================================  ===============  ==================  ========
+
+The landing units' subtrees now run behind their unit gates, which open in
+47.8% of the cycles, so their buffers moved from the every-edge group into
+the gated one. The tree's buffers are counted by name in this table (2,764 in
+the low-power revision, with the SRAM branches' cells); the tree census of
+``runs/lp.rst`` counts 2,529 buffers of the tree proper.
+
+Each saving's measured effect beside its estimate. The four savings share
+the landing units' flops and the tree, so their split is approximate:
+
+====  =============================  ========  ===========================================
+No.   Saving                         Estimate  Measured
+====  =============================  ========  ===========================================
+P1    Per-lane combine-stage gates   2.4 mW    2.28 mW in the group registers; their
+                                               subtrees' share of the tree comes on top
+P2    Landing-unit gates             2.0 mW    2.12 mW in the landing units' busiest
+                                               flops and 0.18 mW in their gates' clock pins
+P3    Spare gates held closed        0.6 mW    0.95 mW (1.078 to 0.130 mW)
+P4    Tree built for power           0.35 mW   With P1 and P2's share of the tree, 1.95 mW
+                                               in all (every-edge buffers 329 to 163)
+All                                  5.4 mW    6.20 mW (39.604 to 33.400 mW)
+====  =============================  ========  ===========================================
+
+Repair, hold and port cells rose by 0.16 mW, which the estimates did not
+count. Counted access by access, as in the fifth stepping, the counter SRAMs
+draw 34.26 mW, so the revision would draw about 52.6 mW on the workload
+against the fifth stepping's 58.8 mW: the savings are the same 6.2 mW, and the
+budget is met on the sign-off figure only.
