@@ -127,7 +127,7 @@ CI_LP = lp-early lp lp-routed lp-checks lp-ties-self lp-bench lp-lockstep lp-mut
 
 .PHONY: ci-base ci-compact ci-lp
 ci: lock
-	$(MAKE) --no-print-directory synth third-sources fifth-sources
+	$(MAKE) --no-print-directory synth third-sources fifth-sources lp-sources
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-base ci-compact ci-lp
 
 ci-lp:
@@ -411,12 +411,19 @@ released-layouts-self:
 		echo "released-layouts-self: the check failed the changed hash, as it must"; \
 	fi
 
-# Low-power revision: the locked bench, with the third and fifth steppings' patches, on its RTL tree
+# Low-power revision's testbench: the locked bench with the third and fifth steppings' patches and
+# its own run of each half of a counter word
+LP_TB_DIR = $(BUILD_DIR)/lp/tb
+.PHONY: lp-sources
+lp-sources:
+	bash $(PROJECT_DIR)/eco/lp/apply.sh $(BUILD_DIR)/lp
+
+# Every run of that testbench on the revision's RTL tree
 LP_BENCH_DIR = $(BUILD_DIR)/lp/bench
-lp-bench: fifth-sources
+lp-bench: lp-sources
 	rm -rf $(LP_BENCH_DIR) && mkdir -p $(LP_BENCH_DIR)
 	cp -r lp/rtl $(LP_BENCH_DIR)/rtl
-	cp -r $(FIFTH_DIR)/tb $(LP_BENCH_DIR)/tb
+	cp -r $(LP_TB_DIR) $(LP_BENCH_DIR)/tb
 	BUILD_DIR=$(LP_BENCH_DIR)/build bash $(LP_BENCH_DIR)/tb/run_bench.sh
 
 # Low-power revision: lock-step runs of lp/rtl against the twice-patched RTL through the fifth

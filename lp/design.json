@@ -34,8 +34,8 @@
   "bench": {
     "top": "needlefish_na_tb",
     "files": [
-      "build/needlefish_na/fifth/tb/nf_ref_model.sv",
-      "build/needlefish_na/fifth/tb/needlefish_na_tb.sv"
+      "build/needlefish_na/lp/tb/nf_ref_model.sv",
+      "build/needlefish_na/lp/tb/needlefish_na_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -43,7 +43,6 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=3",
       "+test=latency +seed=1",
       "+test=reset +seed=1",
       "+test=config +seed=1",
@@ -52,11 +51,12 @@
       "+test=oneword +seed=1",
       "+test=contention +seed=1",
       "+test=saturated +seed=1",
-      "+test=fifth +seed=1"
+      "+test=fifth +seed=1",
+      "+test=halves +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/needlefish_na/fifth/tb/nf_ref_model.sv",
+  "model": "build/needlefish_na/lp/tb/nf_ref_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -199,8 +199,8 @@ Not met and not run
 - Of the sign-off command, the early run and the timing, layout and logic
   groups were run on run F's layout, and each passed. The function group
   (bench, coverage, mutants, gate-level simulation), the DRC and LVS decks
-  and a whole run were not. The bench of ``lp/design.json`` is the fifth
-  stepping's patched bench, which ``make fifth-sources`` writes.
+  and a whole run were not. The bench of ``lp/design.json`` is the
+  revision's own copy of the testbench, which ``make lp-sources`` writes.
 - The power figure is the sign-off command's. Counted access by access, as
   the review of the power plan asks beside it (L2), the counter SRAMs draw
   34.26 mW, not 15.05 mW.
