@@ -426,29 +426,29 @@ lp-bench: lp-sources
 	cp -r $(LP_TB_DIR) $(LP_BENCH_DIR)/tb
 	BUILD_DIR=$(LP_BENCH_DIR)/build bash $(LP_BENCH_DIR)/tb/run_bench.sh
 
-# Low-power revision: lock-step runs of lp/rtl against the twice-patched RTL through the fifth
-# stepping's testbench and the scan run, with the power-logic checks of tests/lp, and mutants of its
+# Low-power revision: lock-step runs of lp/rtl against the twice-patched RTL through its own
+# testbench and the scan run, with the power-logic checks of tests/lp, and mutants of its
 # power logic through the same runs. Each prints its run time.
 LP_RTL_DIR = $(PROJECT_DIR)/lp/rtl
 LP_RUNS = tests/cases/lp_bench_runs.txt
 LP_MUTANTS = bash tools/mutants_run.sh
-LP_MUTANT_ARGS = $(LP_RUNS) $(LP_RTL_DIR) $(FIFTH_DIR)/tb -
+LP_MUTANT_ARGS = $(LP_RUNS) $(LP_RTL_DIR) $(LP_TB_DIR) -
 LP_SURVIVORS = unit_no_clearing unit_no_room unit_no_rvalid unit_no_clamp unit_no_clear busy_no_ring \
 	settled_ready_before unit_settled_any_lane sram_gated
 
 .PHONY: lp-lockstep lp-mutants lp-mutants-self
-lp-lockstep: fifth-sources
+lp-lockstep: fifth-sources lp-sources
 	@start=$$(date +%s); \
-	bash tools/lockstep_run.sh lp-lockstep $(BUILD_DIR)/lp_lockstep $(FIFTH_RTL_DIR) $(LP_RTL_DIR) $(FIFTH_DIR)/tb $(LP_RUNS); \
+	bash tools/lockstep_run.sh lp-lockstep $(BUILD_DIR)/lp_lockstep $(FIFTH_RTL_DIR) $(LP_RTL_DIR) $(LP_TB_DIR) $(LP_RUNS); \
 	status=$$?; echo "lp-lockstep: $$(( $$(date +%s) - start )) s"; exit $$status
 
-lp-mutants: fifth-sources
+lp-mutants: fifth-sources lp-sources
 	@start=$$(date +%s); \
 	$(LP_MUTANTS) lp-mutants tests/cases/lp_mutants.txt $(LP_MUTANT_ARGS) $(BUILD_DIR)/lp_mutants $(FIFTH_RTL_DIR); \
 	status=$$?; echo "lp-mutants: $$(( $$(date +%s) - start )) s"; exit $$status
 
 # The same check must fail on the equivalent mutants, and name each survivor
-lp-mutants-self: fifth-sources
+lp-mutants-self: fifth-sources lp-sources
 	@start=$$(date +%s); \
 	if $(LP_MUTANTS) lp-mutants-self tests/cases/lp_mutants_bad.txt $(LP_MUTANT_ARGS) $(BUILD_DIR)/lp_mutants_self \
 		$(FIFTH_RTL_DIR) > $(BUILD_DIR)/lp_mutants_self.log 2>&1; then \
