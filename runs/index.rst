@@ -114,6 +114,7 @@ B. lp RTL, stock tree             routed      +0.003    0         +0.017     28 
 C. Gates moved, slew aim 0.2 ns   routed      +0.103    0         +0.080     39 tracks    0      1.783       33.56 mW
 E. Routing SRAMs at channels      routed      +0.116    0         +0.082     4 tracks     0      1.766       33.40 mW
 F. Routed slew aim 0.7 ns         sign-off    +0.181    0         +0.078     4 tracks     0      1.766       33.40 mW
+F. Whole sign-off run             signed off  +0.181    0         +0.078     4 tracks     pass   1.766       33.40 mW
 ================================  ==========  ========  ========  =========  ===========  =====  ==========  ========
 
 Records: ``sizing.rst`` (queue depth), ``placement.rst`` (floorplan and
@@ -129,4 +130,6 @@ whole runs), ``release.rst`` (the release runs of both configurations), ``compac
 ``timing_third.rst`` (the third stepping's runs and timing summary),
 ``fourth_fifth.rst``, ``timing_fourth.rst`` and ``timing_fifth.rst`` (the
 fourth and fifth steppings' runs and timing summaries), ``power.rst`` (power
-breakdowns), ``lp.rst`` (the low-power revision's runs).
+breakdowns), ``lp.rst`` and ``timing_lp.rst`` (the low-power revision's runs and timing
+summary), ``power.rst`` (workload power of the base, the fifth stepping and
+the low-power revision).

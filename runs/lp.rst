@@ -29,6 +29,7 @@ E. Routing SRAMs at channels      routed      +0.116    0         +0.082     4 t
 E. Sign-off, timing group         sign-off    +0.176    0         +0.078     4 tracks, 3 edges    n/a    1.766       n/a
 F. Routed slew aim 0.7 ns         routed      +0.119    0         +0.082     4 tracks, 3 edges    0      1.766       33.40 mW
 F. Sign-off, timing and layout    sign-off    +0.181    0         +0.078     4 tracks, 3 edges    0      1.766       33.40 mW
+F. Whole sign-off run             signed off  +0.181    0         +0.078     4 tracks, 3 edges    pass   1.766       33.40 mW
 ================================  ==========  ========  ========  =========  ===================  =====  ==========  ========
 
 Area is the standard cells of the final layout without fill. Sign-off rows
@@ -204,3 +205,26 @@ Not met and not run
 - The power figure is the sign-off command's. Counted access by access, as
   the review of the power plan asks beside it (L2), the counter SRAMs draw
   34.26 mW, not 15.05 mW.
+
+Whole sign-off run
+------------------
+
+``make lp`` in the main build rebuilt run F's final DEF byte for byte
+(SHA-256 ``011d93afa8c6cfdc...``), and the sign-off command's whole run of
+``signoff/needlefish_na_lp.toml`` with ``--record`` passed, with inputs that
+match commit ``72527da``::
+
+    PASS  mutants      2 of 2 items passed, 198 s
+    PASS  power        3 of 3 items passed, 464 s
+    PASS  lvs          11 of 11 items passed, 1139 s
+    SIGNOFF PASS needlefish_na_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+A first whole run, on the same layout with the bench list before
+``+test=halves``, had passed as well, but its mutant draw left one survivor:
+unit 6's odd-half clamp detection stuck off, which no run caught, since every
+run saturated both halves of a word together or one half in units other
+than 6. ``+test=halves`` (``eco/lp/tb.patch``) clamps one half of a word at a
+time in every unit and fails on that survivor and on its even-half twin; it
+took the place of random seed 3 in the sign-off bench list, and the second
+run's draw left no survivor. The timing summary is ``timing_lp.rst``.
+

@@ -112,6 +112,28 @@ needlefish_na_fourth,setup_slack_ns,0.101783
 needlefish_na_fourth,synth_cells,93560
 needlefish_na_fourth,timed_endpoints,54443
 needlefish_na_fourth,wire_length_um,7.03938e+06
+needlefish_na_lp,bench_cycles,9601
+needlefish_na_lp,bench_drain_data_edge,3
+needlefish_na_lp,bench_first_word_edge,7
+needlefish_na_lp,bench_landing_words_per_cycle,4
+needlefish_na_lp,bench_landing_words_per_cycle_random,3.5212
+needlefish_na_lp,bench_oneword_short_words_per_cycle,4
+needlefish_na_lp,bench_oneword_words_per_cycle,4
+needlefish_na_lp,bench_oneword_words_per_cycle_bank,1
+needlefish_na_lp,bench_window_cycles,4683
+needlefish_na_lp,cell_area_um2,1.76637e+06
+needlefish_na_lp,core_area_um2,5.39526e+06
+needlefish_na_lp,die_area_um2,5.63869e+06
+needlefish_na_lp,excepted_endpoints,2330
+needlefish_na_lp,exceptions,8
+needlefish_na_lp,hold_slack_ns,0.077864
+needlefish_na_lp,max_delays_ns,8
+needlefish_na_lp,period_ns,8
+needlefish_na_lp,power_mw,33.3999
+needlefish_na_lp,setup_slack_ns,0.181008
+needlefish_na_lp,synth_cells,94404
+needlefish_na_lp,timed_endpoints,54785
+needlefish_na_lp,wire_length_um,7.08254e+06
 needlefish_na_third,bench_cycles,9601
 needlefish_na_third,bench_drain_data_edge,3
 needlefish_na_third,bench_first_word_edge,7
