@@ -131,5 +131,4 @@ whole runs), ``release.rst`` (the release runs of both configurations), ``compac
 ``fourth_fifth.rst``, ``timing_fourth.rst`` and ``timing_fifth.rst`` (the
 fourth and fifth steppings' runs and timing summaries), ``power.rst`` (power
 breakdowns), ``lp.rst`` and ``timing_lp.rst`` (the low-power revision's runs and timing
-summary), ``power.rst`` (workload power of the base, the fifth stepping and
-the low-power revision).
+summary).
