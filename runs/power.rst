@@ -125,10 +125,11 @@ scratch copy and is not part of the project.
 Low-power revision
 ------------------
 
-Run: the power check on the final layout of the low-power revision's run F
-(``runs/lp.rst``; ``make lp`` at commit ``c66bb05`` rebuilt the same final
-DEF, SHA-256 ``011d93afa8c6cfdc...``), figure 33.400 mW against the budget of
-35.0 mW. The gate-level workload took 9,601 cycles, and the counter SRAMs'
+Run: the low-power revision's whole sign-off run with ``--record`` (inputs of
+commit ``72527da``, on the final DEF of run F in ``runs/lp.rst``, SHA-256
+``011d93afa8c6cfdc...``), figure 33.400 mW against the budget of 35.0 mW. The
+power check alone on the same DEF, run earlier, gave the same table to the
+last digit. The gate-level workload took 9,601 cycles, and the counter SRAMs'
 accesses are the fifth stepping's to the access.
 
 =====================  =======  ===============  ==================
