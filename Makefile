@@ -401,10 +401,10 @@ RELEASED_CHECK = python3 scripts/check_released.py --results $(RELEASED_DIR)
 released-layouts:
 	$(RELEASED_CHECK) --list $(RELEASED_LIST) $(RELEASED)
 
-# Show the check failing on a list with one recorded hash changed
+# Show the check failing on a list whose recorded hashes are each rotated by one digit
 released-layouts-self:
 	mkdir -p $(BUILD_DIR)
-	sed '0,/^[0-9a-f]/s/^\([0-9a-f]\)/\1\1/' $(RELEASED_LIST) | sed 's/^\([0-9a-f]\{64\}\)[0-9a-f]/\1/' > $(BUILD_DIR)/bad_released.sha256
+	sed 's/^\([0-9a-f]\)\([0-9a-f]\{63\}\)/\2\1/' $(RELEASED_LIST) > $(BUILD_DIR)/bad_released.sha256
 	if $(RELEASED_CHECK) --list $(BUILD_DIR)/bad_released.sha256 $(RELEASED); then \
 		echo "released-layouts-self: the check passed a changed hash"; exit 1; \
 	else \
