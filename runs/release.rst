@@ -261,3 +261,20 @@ recipe and its compact sub-make are not reached. A dry run finishes each command
 so it shows the order in which make takes the targets, not how real jobs
 would overlap, and it does not reach the flow's step targets. A real ``make
 -j2 signoff`` was not run.
+
+CI with the low-power revision
+------------------------------
+
+A rehearsal of CI (``HOME= CI=true bash .ci/run``) on a fresh clone at
+commit ``e885eda``, which adds the low-power revision as a third stream,
+ended with exit status 0 in 2,010 s (34 minutes), within the 75 minutes
+allowed. Its streams built the six released final DEFs as recorded
+(``make released-layouts``: ``d419f080``, ``860139b3``, ``85e69b5f``,
+``dddff8c3``, ``ab63ebe4``, ``d6f3fbd0``) and the low-power revision's final
+DEF as its whole sign-off run judged it (``011d93af``). In the low-power
+stream the early sign-off, the routed-layout gate, the checks, the bench (14
+runs), the lock-step test (15 runs), the 33 mutants and the three gate proofs
+passed, and every self-test failed its bad input, as it must. A first
+rehearsal at ``567bb99`` stopped on the compact stream's
+``released-layouts-self``, whose bad list then changed only the base's hash;
+its other two streams passed.
