@@ -278,3 +278,17 @@ passed, and every self-test failed its bad input, as it must. A first
 rehearsal at ``567bb99`` stopped on the compact stream's
 ``released-layouts-self``, whose bad list then changed only the base's hash;
 its other two streams passed.
+
+Release run of the low-power revision
+-------------------------------------
+
+``signoff run signoff/needlefish_na_lp.toml --release`` on the layout of the
+whole run (final DEF ``011d93af...``), with the inputs of commit ``cde0ad5``,
+gave ``SIGNOFF PASS`` with 31 checks passed, its record check holding all 24
+figures within 2% of ``runs/signoff.csv``::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS needlefish_na_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+``make signoff`` on a fresh clone with all seven configurations has not been
+run yet, so release 1.4 is not complete.
