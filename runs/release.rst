@@ -290,5 +290,48 @@ figures within 2% of ``runs/signoff.csv``::
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS needlefish_na_lp: 31 passed; not applicable: rebuilt, levels, faults
 
-``make signoff`` on a fresh clone with all seven configurations has not been
-run yet, so release 1.4 is not complete.
+Release 1.4: ``make signoff`` with seven configurations
+-------------------------------------------------------
+
+``make signoff`` on a fresh clone at commit ``892b0ad`` (``git clone`` of the
+repository, an empty build folder, then ``make signoff`` without ``-j``)
+built all seven revisions from the RTL to GDS, ran the project's checks on
+each (for the low-power revision ``lp-routed``, ``lp-checks``, ``lp-bench``,
+``lp-lockstep`` and ``lp-equiv``), checked the six released final DEFs
+against their recorded SHA-256 (``make released-layouts``, 6 passed), and ran
+the seven configurations one at a time. Each gave ``SIGNOFF PASS`` with its
+record check within 2% of ``runs/signoff.csv``, and the command ended with
+exit status 0 in 12,350 s: the builds and checks took 60 minutes, and the
+whole runs 15 to 22 minutes each, by the times of their run folders. The
+lock check was not applicable in that clone, as before. The closing lines of
+the seven runs::
+
+    SIGNOFF PASS needlefish_na: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_na_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_na_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_na_third: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_na_fourth: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_na_fifth: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS needlefish_na_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with record checks of 24, 25, 24, 25, 25, 25 and 24 figures. The seven final
+DEFs that it built:
+
+===================  ========================
+Revision             Final DEF SHA-256
+===================  ========================
+Base                 ``d419f0804a2ac2b8...``
+Second stepping      ``860139b3a2af455e...``
+Compact derivative   ``85e69b5f3afc226f...``
+Third stepping       ``dddff8c3b18fc1f9...``
+Fourth stepping      ``ab63ebe4a4350e4a...``
+Fifth stepping       ``d6f3fbd0a21449ac...``
+Low-power revision   ``011d93afa8c6cfdc...``
+===================  ========================
+
+The first six are the released layouts as recorded for releases 1.0 to 1.3,
+and the seventh is the layout that the low-power revision's whole and release
+runs judged. The low-power revision's hand-written power-logic mutants
+(``make lp-mutants``) are not part of ``make signoff``; CI runs them, and
+they were killed 33 of 33 in the rehearsal at ``e885eda`` above. Release 1.4
+is complete.
