@@ -333,5 +333,12 @@ The first six are the released layouts as recorded for releases 1.0 to 1.3,
 and the seventh is the layout that the low-power revision's whole and release
 runs judged. The low-power revision's hand-written power-logic mutants
 (``make lp-mutants``) are not part of ``make signoff``; CI runs them, and
-they were killed 33 of 33 in the rehearsal at ``e885eda`` above. Release 1.4
-is complete.
+they were killed 33 of 33 in the rehearsal at ``e885eda`` above and again in
+the rehearsal below. Release 1.4 is complete.
+
+A rehearsal of CI (``HOME= CI=true bash .ci/run``) on a fresh clone at commit
+``69c5312``, which adds only this record and the README's release 1.4 text
+to ``892b0ad``, ended with exit status 0 in 1,986 s (33 minutes) with an
+empty build folder. It built the six released final DEFs as recorded and the
+low-power revision's ``011d93af...``, and its low-power stream killed 33 of
+33 power-logic mutants.
