@@ -26,7 +26,10 @@ on the clock tree, 54 clock leaf buffers), a new mask set. The fifth stepping
 is a fix on the fourth stepping in metal and vias only (register-set revision
 2): its base layers and the layers from Via3 up are the fourth stepping's. The
 compact derivative is the base's RTL in a smaller outline, described in the
-specification.
+specification. The low-power revision carries the fifth stepping's function
+(register-set revision 2) in a new mask set with clock gates added in the
+landing units. It has the base's outline, pins and pin order and the second
+stepping's constraints, but a clock tree and insertion delay of its own.
 
 =============================  ================  ==============
 Revision                       Hold uncertainty  Max transition
@@ -36,16 +39,20 @@ Revision                       Hold uncertainty  Max transition
 ``third`` (third stepping)     0.06 ns           0.8 ns
 ``fourth`` (fourth stepping)   0.06 ns           0.8 ns
 ``fifth`` (fifth stepping)     0.06 ns           0.8 ns
+``compact`` (derivative)       0.06 ns           0.8 ns
+``lp`` (low-power revision)    0.06 ns           0.8 ns
 =============================  ================  ==============
 
 All have 0.24 ns of setup uncertainty, 5% OCV on cells and nets and the same
-port budgets, so a top built for one takes the other.
+port budgets. A top built for one takes another once the clock of its facing
+registers is balanced to that revision's insertion delay (see "Port timing and
+clock").
 
 Hand-off views
 --------------
 
-``make views REVISION=base`` (or ``eco``, ``third``, ``fourth``, ``fifth`` or
-``compact``) writes the views
+``make views REVISION=base`` (or ``eco``, ``third``, ``fourth``, ``fifth``,
+``compact`` or ``lp``) writes the views
 of one revision to ``build/needlefish_na/views/REVISION/``, reads each one
 back, and lists every file with its size and SHA-256 in ``views.txt`` under
 the commit. It fails if any read-back fails, and ``make views-self`` shows
@@ -197,25 +204,30 @@ The clock enters at ``clk`` on the south edge, where a sg13g2_buf_16 roots a
 trunk that runs north through the centre column to one branch buffer in each
 band. The SRAM clocks run about 0.5 ns ahead of the register mean.
 
-=======  ===============  ============  ==========================
-Corner   Mean insertion   Spread        Port skew (sign-off)
-=======  ===============  ============  ==========================
-slow     2.226 ns         2.084 to      0.224 ns
-                          2.443 ns
-typical  1.495 ns         1.409 to      0.126 ns
-                          1.640 ns
-fast     1.071 ns         1.010 to      0.069 ns
-                          1.170 ns
-=======  ===============  ============  ==========================
+Each revision has its own insertion delay. The table gives the mean insertion
+and the port skew of each, in ns, from the timing summary of its whole
+sign-off run. Port skew is the largest distance of a port register's clock
+from the mean.
 
-The insertion delays are those of ``make check-clocks`` on the base and of
-``make eco-checks`` on the second stepping, which agree, since the ECO leaves
-the tree as it is. Port skew is the sign-off's figure, the largest distance of
-a port register's clock from the mean, and is given in each timing summary.
-Balance the clock of your registers that face the block to that insertion
-delay, because the minimum delays of 0.0 ns assume that they are clocked
-with the block's reference register, and any skew you add comes out of the
-budgets or the hold margin.
+======================  =============  =============  =============
+Revision                Slow           Typical        Fast
+                        mean / skew    mean / skew    mean / skew
+======================  =============  =============  =============
+``base``, ``eco``       2.204 / 0.224  1.424 / 0.126  0.974 / 0.069
+``third``               2.206 / 0.224  1.426 / 0.125  0.975 / 0.069
+``fourth``, ``fifth``   2.209 / 0.244  1.427 / 0.136  0.976 / 0.073
+``compact``             2.251 / 0.148  1.442 / 0.089  0.977 / 0.067
+``lp``                  2.362 / 0.246  1.540 / 0.138  1.062 / 0.106
+======================  =============  =============  =============
+
+Balance the clock of your registers that face the block to the mean insertion
+of the revision you integrate, because the minimum delays of 0.0 ns assume
+that they are clocked with the block's reference register, and any skew you
+add comes out of the budgets or the hold margin. A top balanced to the base
+has the low-power revision's reference register 0.16 ns late at the slow
+corner and 0.09 ns late at the fast corner. ``make check-clocks`` reads the
+mean over every register with its own extraction, slightly above the
+sign-off's (base 2.226 ns, low-power revision 2.386 ns at the slow corner).
 
 Reset and scan
 --------------
@@ -239,8 +251,9 @@ chains 0 to 13 and 772 on chains 14 and 15, and the second stepping keeps
 these chains. The third stepping's 12,382 flops lie 774, 774, 773, 773, 774,
 773, 782, 773, 773, 774, 774, 773, 773, 775, 772 and 772 on chains 0 to 15.
 The fourth and fifth steppings' 12,466 flops lie 777, 784, 777, 775, 778,
-780, 788, 784, 775, 784, 776, 778, 774, 787, 772 and 777 on chains 0 to 15,
-so set each chain's shift count from the revision you test. The SRAMs are on
+780, 788, 784, 775, 784, 776, 778, 774, 787, 772 and 777 on chains 0 to 15.
+The low-power revision's chains hold 779 or 780 flops each. Set each chain's
+shift count from the revision you test. The SRAMs are on
 no chain, and chain 0 starts with the synchronizer's first stage, which never
 ends a chain.
 Hold ``rst_n`` steady around shift edges, because its removal check is

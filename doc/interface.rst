@@ -65,12 +65,13 @@ The routing bank of a spike is ``axon[1:0]`` and its head descriptor is entry
 
 Each bank takes at most one spike a cycle. Where several ports hold a spike
 for one bank, the bank grants them round robin, starting from the port after
-the one it granted last, so a waiting spike is granted within 16 grants of its
-bank. The order in which spikes of different ports reach a bank is not
+the one it granted last, so a spike at the head of its port buffer is granted
+within 16 grants of its bank. The order in which spikes of different ports reach a bank is not
 otherwise defined, and spikes of one port leave in the order accepted.
 
 Configuration words (bit 15 = 1) are valid only on port 0. On ports 1 to 15 a
-configuration word is accepted, dropped, and sets error bit 9.
+configuration word is accepted, dropped when it reaches the head of its port
+buffer, and sets error bit 9.
 
 Configuration packets
 ---------------------
@@ -82,7 +83,8 @@ Kind   Name         Other bits
 =====  ===========  =========================================================
 001    DESC         ``[10:9]`` bank, ``[8:0]`` entry. Three DATA words follow.
 010    SCALE        ``[10:8]`` integration core, ``[7:0]`` unsigned scale
-011    STATUS       ``[11]`` clear after read, ``[2:0]`` register index
+011    STATUS       ``[11]`` clear after read, ``[10:3]`` ignored, ``[2:0]``
+                    register index
 100    DATA         ``[11:0]`` payload
 other  (malformed)  none
 =====  ===========  =========================================================
@@ -228,16 +230,24 @@ on port 0 before the write's last word, and before every spike that is
 accepted on port 0 after it. Against spikes on ports 1 to 15 the order is
 free: such a spike that is accepted close to the write, or that waits in its
 port for a busy bank, may use the old or the new tables. Send configuration
-while ports 1 to 15 are quiet when that matters. While a write waits, the bank
-switch grants no spike, so writes hold spike traffic for the depth of the
-pipeline. Status reads do not wait.
+while ports 1 to 15 are quiet when that matters.
+
+While a write waits, no bank grants a spike of any port. The write is applied
+once the walks in progress have ended and their operations have left the
+expanders. That can take a whole walk of 512 descriptors, and longer while
+drains hold a landing unit back. The configuration port takes words in port
+0's order, so a STATUS word behind a waiting write is taken only after the
+write has been applied.
 
 Status registers
 ----------------
 
-A STATUS word with index ``r`` returns one response word. The register is
-sampled at an edge between the one that accepts the STATUS word and the one
-where ``rsp_valid`` rises, so events in that window may or may not be counted.
+A STATUS word with index ``r`` returns one response word. Let A be the edge at
+which port 0 accepts the STATUS word and R the edge after which ``rsp_valid``
+is high with its response. In every revision R is at least A+3, and later
+while words ahead in port 0 or an untaken response hold the configuration
+port. The register is sampled at an edge between A and R, so events in that
+window may or may not be counted.
 While ``rsp_valid`` is high and not taken, the configuration port takes no
 more words from port 0. Spikes ahead of the first configuration word in
 port 0's two-entry buffer still leave for their banks, and once a
@@ -270,6 +280,10 @@ Bit     Error (ERRORS register)
 31:10   0
 ======  ===================================================================
 
+An error of bits 0 to 7 is set before ``drn_pending`` falls for the spike that
+caused it. An error that a response does not return stays set for the next
+read.
+
 Reset
 -----
 
@@ -282,7 +296,8 @@ Let E be the first edge that samples ``rst_n`` low. Where ``rst_n`` falls
 close to an edge, E can be that edge or the next one. The block is in reset
 from edge E+1 on. Every word accepted before E+2 that has not yet been fully
 handled is lost, and so is a response word that is not yet taken (``rsp_valid``
-falls without a transfer). A descriptor or scale write whose last word was
+falls without a transfer). A drain request accepted at E-2 or later returns no
+data. A descriptor or scale write whose last word was
 accepted but that was not yet applied is lost too, so repeat any write that
 was in progress after a reset. The minimum reset is ``rst_n`` low across 3
 rising edges of ``clk``.
@@ -326,7 +341,8 @@ While a bank walks a long chain and no configuration write waits, a port that
 alone sends to that bank therefore has four more spikes accepted at the edges
 where it offers them: one waits in the lookup, one in the bank's output
 register and two in the port buffer. A fifth is accepted only after the walk
-has ended.
+has ended. When a walk ends, at most three of its descriptors are not yet fully
+expanded: two in the expander and one in the lookup's output register.
 
 The operations of each bank wait in a lane of three in each landing unit, and
 then in that unit's queue. A unit takes the next operation of all its lanes
@@ -407,10 +423,8 @@ at edge R with the value that the SATURATED register holds after edge R-1.
   the same bit was returned and cleared.
 - A read without bit 11 leaves the register as it is.
 
-R is at least A+3, where A is the edge at which port 0 accepts the STATUS
-word, and later while words ahead in port 0 or an untaken response hold the
-configuration port. So every clamp written at or before edge A+1 is
-returned. To bound W from the ports:
+Since R is at least A+3 (see "Status registers"), every clamp written at or
+before edge A+1 is returned. To bound W from the ports:
 
 - A spike accepted at edge X writes no counter word before edge X+9 (see
   "Latency"), so a response with R at most X+10 returns no clamp that only
@@ -463,9 +477,8 @@ Software tells the revisions apart by ``STATE[19:16]``: 0, 1 or 2.
 Edges
 ~~~~~
 
-Let A be the edge at which port 0 accepts a STATUS word, T the edge at which
-the configuration port takes it from port 0, and R the edge after which
-``rsp_valid`` is high with its response. The configuration port takes words
+With A and R as in "Status registers", let T be the edge at which the
+configuration port takes the STATUS word from port 0. The configuration port takes words
 from port 0 in the order port 0 accepted them, and takes no word while a
 status read is in progress or its response is not yet taken. For every STATUS
 word, T = R-2 and T is at least A+1, so R is at least A+3 as above. The

@@ -732,10 +732,11 @@ Low-power revision
 ------------------
 
 The low-power revision is a new mask set that carries register-set revision
-2, the fifth stepping's function, with spare cells designed in. It is a
-drop-in for the base revision: the same outline (1877.28 x 3003.65 um), pins
-and pin order, at the second stepping's constraints (0.06 ns hold
-uncertainty, 0.8 ns transition). Its power on the workload
+2, the fifth stepping's function, with spare cells designed in. It takes the
+base revision's place with the same outline (1877.28 x 3003.65 um), pins and
+pin order, at the second stepping's constraints (0.06 ns hold uncertainty,
+0.8 ns transition), but with a clock insertion delay of its own, to which the
+top balances its facing registers. Its power on the workload
 (``+test=workload +seed=1``, the whole run at 8.0 ns, typical corner) must be
 at most 35.0 mW, against 39.60 mW for the fifth stepping and 38.25 mW for
 the base. Its RTL is kept as a source tree of its own (``lp/rtl``).
