@@ -15,7 +15,7 @@ include scripts/arrival.mk
 -include model/model.mk
 
 .PHONY: all ci lock function bench unit early check-floorplan check-floorplan-self \
-	check-clocks check-hold-cells check-routed check-routed-self eco-checks eco-routed eco-equiv eco-limits eco-limits-self \
+	check-clocks check-hold-cells check-reset-paths check-reset-paths-self check-routed check-routed-self eco-checks eco-routed eco-equiv eco-limits eco-limits-self \
 	exposure signoff clean
 
 all: final
@@ -79,6 +79,31 @@ check-clocks: $(CHECK_DEF)
 # Hold buffers and delay cells against 2% of the cell area
 check-hold-cells: $(CHECK_DEF)
 	HOLD_DEF=$(CHECK_DEF) openroad -no_init -exit -threads 1 scripts/check_hold_cells.tcl
+
+# Reset assertion: paths from the synchronizer through the register clear arcs to the SRAM pins
+# and output ports, in the functional mode at the slow and fast corners
+# Every released layout fails it today (runs/reset_paths.rst), so CI and make signoff do not run it yet.
+RESET_SDC ?= $(or $(CLOCK_SDC_DIR),$(PROJECT_DIR)/flow/sdc)/func.sdc
+RESET_DIR = $(CHECKS_DIR)/reset/$(CHECK_STAGE)
+check-reset-paths: $(CHECK_DEF)
+	RESET_DEF=$(CHECK_DEF) RESET_SDC=$(RESET_SDC) RESET_WORK=$(RESET_DIR) \
+		openroad -no_init -exit -threads 4 scripts/check_reset_paths.tcl
+
+# Show the check failing with the clock period cut to RESET_BAD_PERIOD ns, on the parasitics of a run
+# of check-reset-paths on the same layout
+RESET_BAD_PERIOD = 5.0
+check-reset-paths-self: $(CHECK_DEF)
+	test -f $(RESET_DIR)/needlefish_na.spef || { echo "check-reset-paths-self: run check-reset-paths first"; exit 1; }
+	mkdir -p $(RESET_DIR)/bad
+	sed 's/-period 8.0/-period $(RESET_BAD_PERIOD)/' $(RESET_SDC) > $(RESET_DIR)/bad/func.sdc
+	grep -q -- '-period $(RESET_BAD_PERIOD) ' $(RESET_DIR)/bad/func.sdc
+	if RESET_DEF=$(CHECK_DEF) RESET_SDC=$(RESET_DIR)/bad/func.sdc RESET_WORK=$(RESET_DIR)/bad \
+		RESET_SPEF=$(RESET_DIR)/needlefish_na.spef RESET_CORNERS=slow \
+		openroad -no_init -exit -threads 4 scripts/check_reset_paths.tcl; then \
+		echo "check-reset-paths-self: the check passed a $(RESET_BAD_PERIOD) ns period"; exit 1; \
+	else \
+		echo "check-reset-paths-self: the check failed a $(RESET_BAD_PERIOD) ns period, as it must"; \
+	fi
 
 # Routed layout: structure and constraints in each mode, router DRC and slack
 ROUTED_DIR = $(CHECKS_DIR)/routed
