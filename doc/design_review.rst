@@ -134,8 +134,12 @@ Second set of cases
      - An asynchronous reset assertion changes a routing SRAM enable inside
        its setup and hold window, and the routing SRAMs are never cleared.
      - serious
-     - Reset assertion is synchronized as well as its release.
-     - ``+test=reset`` (reset in each cycle of a descriptor write).
+     - Reset assertion is synchronized as well as its release. The paths
+       from the synchronizer through the register clear arcs to the SRAM
+       pins and output ports must also meet setup at the next edge.
+     - ``+test=reset`` (reset in each cycle of a descriptor write) for the
+       function; ``make check-reset-paths`` for the timing, which every
+       released layout fails at the slow corner (``runs/reset_paths.rst``).
    * - S3
      - A scale or descriptor write overtakes a spike already accepted, so a
        run mixes old and new scales.
