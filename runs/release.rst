@@ -342,3 +342,8 @@ to ``892b0ad``, ended with exit status 0 in 1,986 s (33 minutes) with an
 empty build folder. It built the six released final DEFs as recorded and the
 low-power revision's ``011d93af...``, and its low-power stream killed 33 of
 33 power-logic mutants.
+
+A rehearsal of CI on a fresh clone of commit ``cca9368`` (the reset assertion
+check outside CI, the documents corrected) with an empty home folder ended
+with exit 0 in about 45 minutes; it rebuilt the six released final DEFs as
+recorded.
