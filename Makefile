@@ -82,18 +82,15 @@ check-hold-cells: $(CHECK_DEF)
 
 # Reset assertion: paths from the synchronizer through the register clear arcs to the SRAM pins
 # and output ports, in the functional mode at the slow and fast corners
-# Every released layout fails it today (runs/reset_paths.rst), so CI and make signoff do not run it yet.
 RESET_SDC ?= $(or $(CLOCK_SDC_DIR),$(PROJECT_DIR)/flow/sdc)/func.sdc
 RESET_DIR = $(CHECKS_DIR)/reset/$(CHECK_STAGE)
 check-reset-paths: $(CHECK_DEF)
 	RESET_DEF=$(CHECK_DEF) RESET_SDC=$(RESET_SDC) RESET_WORK=$(RESET_DIR) \
 		openroad -no_init -exit -threads 4 scripts/check_reset_paths.tcl
 
-# Show the check failing with the clock period cut to RESET_BAD_PERIOD ns, on the parasitics of a run
-# of check-reset-paths on the same layout
+# Show the check failing with the clock period cut to RESET_BAD_PERIOD ns, on the same parasitics
 RESET_BAD_PERIOD = 5.0
-check-reset-paths-self: $(CHECK_DEF)
-	test -f $(RESET_DIR)/needlefish_na.spef || { echo "check-reset-paths-self: run check-reset-paths first"; exit 1; }
+check-reset-paths-self: check-reset-paths
 	mkdir -p $(RESET_DIR)/bad
 	sed 's/-period 8.0/-period $(RESET_BAD_PERIOD)/' $(RESET_SDC) > $(RESET_DIR)/bad/func.sdc
 	grep -q -- '-period $(RESET_BAD_PERIOD) ' $(RESET_DIR)/bad/func.sdc
@@ -138,6 +135,7 @@ check-routed-self: check-routed
 # ends first. Each layout runs at its pinned thread count.
 CI_BASE = placed-report check-floorplan check-floorplan-self early \
 	final layout-report check-routed check-routed-self scan-shift equiv check-clocks check-hold-cells \
+	check-reset-paths check-reset-paths-self \
 	eco-limits eco-limits-self eco eco-report eco-routed eco-equiv eco-checks \
 	third-patch-self third third-report third-early third-routed third-equiv \
 	fourth fourth-report fourth-early fourth-routed fourth-equiv \
@@ -189,7 +187,7 @@ compact-routed:
 
 # Floorplan and scan targets, clocks, hold cells, scan shift and equivalence on its final layout
 compact-checks:
-	$(COMPACT) CHECK_STAGE=6_final check-clocks check-hold-cells scan-shift equiv
+	$(COMPACT) CHECK_STAGE=6_final check-clocks check-hold-cells check-reset-paths scan-shift equiv
 	$(COMPACT) CHECK_STAGE=6_final compact-floorplan-final
 
 compact-floorplan-final: $(CHECK_DEF)
@@ -232,7 +230,8 @@ eco-limits-self:
 
 # The SRAM placement, clocks, hold cells and scan chains of the ECO layout
 eco-checks: eco
-	$(ECO_CHECKS) check-clocks check-hold-cells scan-shift
+	$(ECO_CHECKS) RESET_SDC=$(PROJECT_DIR)/eco/sdc/func.sdc check-clocks check-hold-cells check-reset-paths \
+		scan-shift
 	$(FLOORPLAN_CHECK) --def $(BUILD_DIR)/checks_eco/layout/6_final/needlefish_na.def --max-spread $(CHAIN_SPREAD_eco)
 
 # Third stepping: the project's checks on its layout, against the second stepping's constraints
@@ -279,7 +278,8 @@ third-equiv: third
 
 # Clocks, hold cells, scan shift through the new chain lengths and the floorplan targets
 third-checks: third
-	$(THIRD_CHECKS) check-clocks check-hold-cells scan-shift
+	$(THIRD_CHECKS) RESET_SDC=$(PROJECT_DIR)/eco/sdc/func.sdc check-clocks check-hold-cells check-reset-paths \
+		scan-shift
 	$(FLOORPLAN_CHECK) --def $(THIRD_CHECKS_DIR)/layout/6_final/needlefish_na.def --max-spread $(CHAIN_SPREAD_third)
 
 # Testbench, coverage and mutants of the patched RTL by the sign-off command
@@ -318,7 +318,8 @@ fourth-equiv: fourth third-synth
 
 # Clocks, hold cells, scan shift through the chains with the spare flops, and the floorplan targets
 fourth-checks: fourth
-	$(FOURTH_CHECKS) check-clocks check-hold-cells scan-shift
+	$(FOURTH_CHECKS) RESET_SDC=$(PROJECT_DIR)/eco/sdc/func.sdc check-clocks check-hold-cells check-reset-paths \
+		scan-shift
 	$(FLOORPLAN_CHECK) --def $(FOURTH_CHECKS_DIR)/layout/6_final/needlefish_na.def --max-spread $(CHAIN_SPREAD_fourth)
 
 # Fifth stepping: the project's checks on its layout, against the second stepping's constraints and
@@ -354,7 +355,8 @@ fifth-equiv: fifth fifth-synth
 
 # Clocks, hold cells, scan shift and the floorplan targets, as in the fourth stepping
 fifth-checks: fifth
-	$(FIFTH_CHECKS) check-clocks check-hold-cells scan-shift
+	$(FIFTH_CHECKS) RESET_SDC=$(PROJECT_DIR)/eco/sdc/func.sdc check-clocks check-hold-cells check-reset-paths \
+		scan-shift
 	$(FLOORPLAN_CHECK) --def $(FIFTH_CHECKS_DIR)/layout/6_final/needlefish_na.def --max-spread $(CHAIN_SPREAD_fifth)
 
 # Show the floorplan check failing on the fifth stepping's final DEF with two flops moved from its
@@ -565,7 +567,7 @@ lp-routed:
 
 # Clocks, hold cells, scan shift, equivalence, floorplan targets and tie layers of its final layout
 lp-checks:
-	$(LP) CHECK_STAGE=6_final check-clocks check-hold-cells scan-shift equiv
+	$(LP) CHECK_STAGE=6_final check-clocks check-hold-cells check-reset-paths scan-shift equiv
 	$(LP) CHECK_STAGE=6_final lp-floorplan-final
 	$(MAKE) --no-print-directory lp-ties
 
@@ -602,7 +604,8 @@ lp-power:
 # folders through sub-makes and files that make cannot order against the stage runs, and the compact
 # sub-make runs -j1 for the same reason.
 .NOTPARALLEL: signoff
-signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells xcheck scan-shift equiv \
+signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells check-reset-paths \
+		xcheck scan-shift equiv \
 		eco-limits eco eco-report eco-routed eco-equiv eco-checks \
 		third third-report third-routed third-equiv third-checks \
 		fourth fourth-report fourth-routed fourth-equiv fourth-checks \

@@ -92,8 +92,11 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
 report_state "after transition repair"
 
 # Mend hold with delay at the capture end, and setup by sizing and buffering alone
+# The repairs time the reset assertion paths through the register clear arcs as well.
+source [file join $::env(PROJECT_DIR) flow scripts reset_paths.tcl]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+reset_paths_off
 report_state "after timing repair"
 
 # Legalize with every untouched base cell locked, so that only new and resized cells move

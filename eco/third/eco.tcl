@@ -520,8 +520,12 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
+
+# Time the reset assertion paths through the register clear arcs in the repairs below
+source [file join $::env(PROJECT_DIR) flow scripts reset_paths.tcl]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+reset_paths_off
 legalize
 
 # Route again what the repair changed

@@ -63,4 +63,9 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/tie_routing.tcl
 # kept at every repair instead, the reset tree's shift-mode recovery from rst_n missed by 0.188 ns.
 export SLEW_MARGIN = 10
 export ROUTED_SETUP_MARGIN = 0.3
+# The 0.3 ns setup aim already covers the reset assertion paths, which met at sign-off's slow corner
+# with it alone. With the base's extra 0.7 and 0.3 ns on top, the repair stopped short of its aim
+# after one round and left the flow's own report at -0.001 ns on a routing SRAM's address.
+export ROUTED_RESET_SRAM_MARGIN = 0
+export ROUTED_RESET_PORT_MARGIN = 0
 export ROUTED_MAX_TRANSITION = 0.7
