@@ -146,7 +146,7 @@ floorplan_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIGS) \
 place_inputs = $(addprefix $(FLOW_SCRIPTS)/,pins.tcl post_global_place.tcl scan_stitch.tcl port_buffers.tcl reset_tree.tcl)
 cts_inputs = $(addprefix $(FLOW_SCRIPTS)/,bands.tcl clock_trunk.tcl post_cts.tcl sram_clock.tcl sram_hold.tcl)
 grt_inputs = $(addprefix $(FLOW_SCRIPTS)/,route_layers.tcl)
-route_inputs = $(TOOLS_DIR)post_route.tcl
+route_inputs = $(TOOLS_DIR)post_route.tcl $(FLOW_SCRIPTS)/reset_paths.tcl
 final_inputs =
 cts_settings = $(LAYOUT_CTS_ARGS)
 
@@ -233,7 +233,7 @@ $(PLACED_DEF):
 # Second stepping ECO on the routed base, as the flow variant eco
 include $(PROJECT_DIR)/eco/config.mk
 ECO_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/eco
-eco_inputs = $(PROJECT_DIR)/eco/eco.tcl $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc \
+eco_inputs = $(PROJECT_DIR)/eco/eco.tcl $(FLOW_SCRIPTS)/reset_paths.tcl $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc \
 	$(PROJECT_DIR)/scripts/tree_nets.tcl $(PROJECT_DIR)/eco/config.mk
 
 .PHONY: eco eco-report
@@ -287,7 +287,7 @@ third-synth: third-sources
 		grep -E '^(cells|registers|area) ' $(THIRD_SYNTH_DIR)/synth.log; \
 	fi
 
-third_inputs = $(PROJECT_DIR)/eco/third/eco.tcl $(PROJECT_DIR)/eco/third/config.mk $(PROJECT_DIR)/scripts/eco_patch.py \
+third_inputs = $(PROJECT_DIR)/eco/third/eco.tcl $(FLOW_SCRIPTS)/reset_paths.tcl $(PROJECT_DIR)/eco/third/config.mk $(PROJECT_DIR)/scripts/eco_patch.py \
 	$(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc $(PROJECT_DIR)/scripts/tree_nets.tcl $(THIRD_SYNTH_NETLIST)
 
 third: eco third-synth
@@ -317,7 +317,7 @@ third-report: third
 # Fourth stepping: spare cells on the third stepping's routed layout, as the flow variant fourth
 include $(PROJECT_DIR)/eco/fourth/config.mk
 FOURTH_RESULTS = $(LAYOUT_DIR)/results/ihp-sg13g2/needlefish_na/fourth
-fourth_inputs = $(PROJECT_DIR)/eco/fourth/eco.tcl $(PROJECT_DIR)/eco/fourth/config.mk $(PROJECT_DIR)/scripts/tree_nets.tcl \
+fourth_inputs = $(PROJECT_DIR)/eco/fourth/eco.tcl $(FLOW_SCRIPTS)/reset_paths.tcl $(PROJECT_DIR)/eco/fourth/config.mk $(PROJECT_DIR)/scripts/tree_nets.tcl \
 	$(PROJECT_DIR)/scripts/held_route.tcl \
 	$(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc
 
