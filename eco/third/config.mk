@@ -7,10 +7,12 @@ THIRD_EXPECT = g_landing[*].u_landing.clamp* u_config.saturated* u_config.rsp_da
 THIRD_ADDED_FLOPS = 16
 
 # Keep 10% of the 0.8 ns transition limit for the new wires, mend only hold ends that miss the
-# 0.06 ns uncertainty, and aim setup 20 ps past zero, as in the second stepping
+# 0.06 ns uncertainty, and aim setup 50 ps past zero. At the second stepping's 20 ps, the routed
+# wires of the nets that the repair changed took 24 ps off a queue entry's path, which the repair
+# had left at +0.020 ns by its estimate, and the flow's report read -0.004 ns.
 THIRD_SLEW_MARGIN = 10
 THIRD_HOLD_MARGIN = -0.001
-THIRD_SETUP_MARGIN = 0.02
+THIRD_SETUP_MARGIN = 0.05
 
 # A new flop whose nearest clock leaf with room lies farther than this (um) gets a leaf buffer of its
 # own: wire that far past a leaf's cluster adds arrival that the tree was not balanced for.
