@@ -40,7 +40,7 @@ CHECK_DEF ?= $(CHECK_EXPORT_DEF)
 CHECK_NETLIST ?= $(CHECK_EXPORT_NETLIST)
 CHECK_SYNTH_NETLIST ?= $(BUILD_DIR)/synth/needlefish_na.v
 
-.PHONY: layout-views xcheck scan-shift equiv
+.PHONY: layout-views xcheck xreset xreset-self xreset-cover xreset-cover-self scan-shift equiv
 
 # DEF and netlist of the checked database, written by the router
 layout-views: $(CHECK_EXPORT_DEF)
@@ -57,6 +57,46 @@ xcheck:
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(KIT_MODELS) $(CHECK_RTL) $(PROJECT_DIR)/tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	bash $(CHECKS_TOOLS)poppy_run.sh xcheck $(XCHECK_DIR) $(XCHECK_DIR)/files.f xcheck_tb
+
+# Registers without reset filled with X, then random bits, at the second edge of each reset
+XRESET_DIR = $(CHECKS_DIR)/xreset
+XRESET_SEED ?= 1
+XRESET_RUN = bash $(CHECKS_TOOLS)poppy_run.sh
+XRESET_ARGS = -GQUEUE_ENTRIES=$(QUEUE_ENTRIES) --seed $(XRESET_SEED)
+$(XRESET_DIR)/files.f: FORCE
+	mkdir -p $(XRESET_DIR)
+	printf '%s\n' $(KIT_MODELS) $(CHECK_RTL) $(PROJECT_DIR)/tests/xcheck/xreset_tb.sv > $@
+
+xreset: $(XRESET_DIR)/files.f
+	$(XRESET_RUN) xreset $(XRESET_DIR) $(XRESET_DIR)/files.f xreset_tb $(XRESET_ARGS)
+
+# The expander's scale of core 2 filled with X after release must fail the bench
+xreset-self: $(XRESET_DIR)/files.f
+	@if $(XRESET_RUN) xreset-bad $(XRESET_DIR)/bad $(XRESET_DIR)/files.f xreset_tb $(XRESET_ARGS) \
+		+bad_deposit > $(XRESET_DIR)/bad.log 2>&1; then \
+		tail -5 $(XRESET_DIR)/bad.log; echo "xreset-self: the bench passed with a used register filled"; exit 1; fi
+	@grep -E 'FAIL .*drained words' $(XRESET_DIR)/bad.log | head -3
+	@grep -qE 'FAIL .*drained words' $(XRESET_DIR)/bad.log || \
+		{ echo "xreset-self: the bench failed, but not on the drained counts"; exit 1; }
+	@tail -1 $(XRESET_DIR)/bad.log
+	@echo "xreset-self: the filled scale fails the bench, as it must"
+
+# Deposits of the bench against the synthesized registers without reset
+$(XRESET_DIR)/deposits.txt: $(XRESET_DIR)/files.f
+	$(XRESET_RUN) xreset-list $(XRESET_DIR)/list $(XRESET_DIR)/files.f xreset_tb $(XRESET_ARGS) +list_only
+	sed -n 's/^xreset: deposit //p' $(XRESET_DIR)/list/xreset-list.log > $@
+
+xreset-cover: $(XRESET_DIR)/deposits.txt
+	python3 $(PROJECT_DIR)/scripts/reset_deposit_cover.py $(CHECK_SYNTH_NETLIST) $(XRESET_DIR)/deposits.txt
+
+# A deposit list without the queue entries' counts must fail the cover
+xreset-cover-self: $(XRESET_DIR)/deposits.txt
+	grep -v 'u_queue\.g_entry\[[0-9]*\]\.count ' $(XRESET_DIR)/deposits.txt > $(XRESET_DIR)/deposits_bad.txt
+	@if python3 $(PROJECT_DIR)/scripts/reset_deposit_cover.py $(CHECK_SYNTH_NETLIST) $(XRESET_DIR)/deposits_bad.txt; then \
+		echo "xreset-cover-self: a list without the queue counts passed"; exit 1; fi
+	@echo "xreset-cover-self: the short list fails the cover, as it must"
+
+FORCE:
 
 # Scan shift through every chain of the stitched netlist
 SCAN_DIR = $(CHECKS_DIR)/scan/$(CHECK_STAGE)
