@@ -141,6 +141,7 @@ CI_BASE = placed-report check-floorplan check-floorplan-self early \
 	fourth fourth-report fourth-early fourth-routed fourth-equiv \
 	fifth fifth-report fifth-early fifth-routed fifth-equiv fifth-masks fifth-masks-self fifth-floorplan-self
 CI_COMPACT = compact-early compact compact-routed compact-checks function unit xcheck \
+	xreset xreset-self xreset-cover xreset-cover-self \
 	fifth-mutants fifth-mutants-self fifth-mutant-equiv fifth-mutant-equiv-self
 
 # The low-power revision runs as a third stream: its own synthesis and layout, its gates' proofs,
@@ -605,7 +606,7 @@ lp-power:
 # sub-make runs -j1 for the same reason.
 .NOTPARALLEL: signoff
 signoff: final layout-report check-floorplan check-routed check-clocks check-hold-cells check-reset-paths \
-		xcheck scan-shift equiv \
+		xcheck xreset xreset-self xreset-cover xreset-cover-self scan-shift equiv \
 		eco-limits eco eco-report eco-routed eco-equiv eco-checks \
 		third third-report third-routed third-equiv third-checks \
 		fourth fourth-report fourth-routed fourth-equiv fourth-checks \
