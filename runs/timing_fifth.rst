@@ -1,7 +1,7 @@
 needlefish_na_fifth timing, fifth stepping revision
 ===================================================
 
-The fifth stepping revision of needlefish_na_fifth was judged by the sign-off run in ``build/signoff/needlefish_na_fifth``, with the verdict PASS. Its 3 inputs that git tracks match commit ``16b11c72d1``. This page was generated from that run by ``scripts/timing_summary.py``. Times are in ns.
+The fifth stepping revision of needlefish_na_fifth was judged by the sign-off run in ``build/signoff/needlefish_na_fifth``, with the verdict PASS. Its 3 inputs that git tracks match commit ``d5b7ef4dfb``. This page was generated from that run by ``scripts/timing_summary.py``. Times are in ns.
 
 Slack
 -----
@@ -11,11 +11,11 @@ Setup counts the recovery and output checks too, and hold the removal checks, as
 =====  ===============  =========  =========  ===========  ========  ========  ==========
 Mode   Corner           Setup WNS  Setup TNS  Setup fails  Hold WNS  Hold TNS  Hold fails
 =====  ===============  =========  =========  ===========  ========  ========  ==========
-func   slow_1p08V_125C  0.102      0.000      0 of 27224   0.110     0.000     0 of 27222
-func   typ_1p20V_25C    2.085      0.000      0 of 27224   0.043     0.000     0 of 27222
-func   fast_1p32V_m40C  2.577      0.000      0 of 27224   0.016     0.000     0 of 27222
-shift  slow_1p08V_125C  0.385      0.000      0 of 27223   0.110     0.000     0 of 26125
-shift  typ_1p20V_25C    1.928      0.000      0 of 27223   0.043     0.000     0 of 26125
+func   slow_1p08V_125C  0.156      0.000      0 of 27224   0.112     0.000     0 of 27222
+func   typ_1p20V_25C    2.294      0.000      0 of 27224   0.044     0.000     0 of 27222
+func   fast_1p32V_m40C  2.804      0.000      0 of 27224   0.016     0.000     0 of 27222
+shift  slow_1p08V_125C  0.402      0.000      0 of 27223   0.112     0.000     0 of 26125
+shift  typ_1p20V_25C    1.936      0.000      0 of 27223   0.044     0.000     0 of 26125
 shift  fast_1p32V_m40C  2.806      0.000      0 of 27223   0.016     0.000     0 of 26125
 =====  ===============  =========  =========  ===========  ========  ========  ==========
 
@@ -25,17 +25,17 @@ Worst paths
 =====  ===============  ============  =====  ==================================================  ================================================================
 Mode   Corner           Check         Slack  Startpoint                                          Endpoint
 =====  ===============  ============  =====  ==================================================  ================================================================
-func   slow_1p08V_125C  setup         0.102  ``g_landing[1].u_landing.drain_valid$_DFF_PN0_/Q``  ``g_landing[1].u_landing.u_queue.g_entry[4].even[17]$_DFF_P_/D``
-func   slow_1p08V_125C  hold          0.110  ``spare_i43_sdfrbpq_1_0/Q``                         ``g_landing[7].u_landing.read_odd[8]$_DFF_P_/SCD``
-func   typ_1p20V_25C    output setup  2.085  ``u_config.rsp_valid$_DFF_PN0_/Q``                  ``rsp_valid``
-func   typ_1p20V_25C    hold          0.043  ``spare_i43_sdfrbpq_1_0/Q``                         ``g_landing[7].u_landing.read_odd[8]$_DFF_P_/SCD``
-func   fast_1p32V_m40C  output setup  2.577  ``u_config.rsp_valid$_DFF_PN0_/Q``                  ``rsp_valid``
+func   slow_1p08V_125C  setup         0.156  ``g_landing[1].u_landing.drain_valid$_DFF_PN0_/Q``  ``g_landing[1].u_landing.u_queue.g_entry[4].even[17]$_DFF_P_/D``
+func   slow_1p08V_125C  hold          0.112  ``spare_i43_sdfrbpq_1_0/Q``                         ``g_landing[7].u_landing.read_odd[8]$_DFF_P_/SCD``
+func   typ_1p20V_25C    setup         2.294  ``evt_valid[1]``                                    ``g_ingress[1].u_ingress.evt_ready$_DFF_PN0_/D``
+func   typ_1p20V_25C    hold          0.044  ``spare_i43_sdfrbpq_1_0/Q``                         ``g_landing[7].u_landing.read_odd[8]$_DFF_P_/SCD``
+func   fast_1p32V_m40C  output setup  2.804  ``u_config.rsp_data[28]$_DFF_PN0_/Q``               ``rsp_data[28]``
 func   fast_1p32V_m40C  hold          0.016  ``spare_i43_sdfrbpq_1_0/Q``                         ``g_landing[7].u_landing.read_odd[8]$_DFF_P_/SCD``
-shift  slow_1p08V_125C  recovery      0.385  ``rst_n``                                           ``g_landing[6].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
-shift  slow_1p08V_125C  hold          0.110  ``spare_i43_sdfrbpq_1_0/Q``                         ``g_landing[7].u_landing.read_odd[8]$_DFF_P_/SCD``
-shift  typ_1p20V_25C    recovery      1.928  ``rst_n``                                           ``g_landing[6].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
-shift  typ_1p20V_25C    hold          0.043  ``spare_i43_sdfrbpq_1_0/Q``                         ``g_landing[7].u_landing.read_odd[8]$_DFF_P_/SCD``
-shift  fast_1p32V_m40C  recovery      2.806  ``rst_n``                                           ``g_landing[6].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
+shift  slow_1p08V_125C  recovery      0.402  ``rst_n``                                           ``g_landing[1].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
+shift  slow_1p08V_125C  hold          0.112  ``spare_i43_sdfrbpq_1_0/Q``                         ``g_landing[7].u_landing.read_odd[8]$_DFF_P_/SCD``
+shift  typ_1p20V_25C    recovery      1.936  ``rst_n``                                           ``g_landing[1].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
+shift  typ_1p20V_25C    hold          0.044  ``spare_i43_sdfrbpq_1_0/Q``                         ``g_landing[7].u_landing.read_odd[8]$_DFF_P_/SCD``
+shift  fast_1p32V_m40C  recovery      2.806  ``rst_n``                                           ``g_landing[1].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
 shift  fast_1p32V_m40C  hold          0.016  ``spare_i43_sdfrbpq_1_0/Q``                         ``g_landing[7].u_landing.read_odd[8]$_DFF_P_/SCD``
 =====  ===============  ============  =====  ==================================================  ================================================================
 
@@ -47,34 +47,34 @@ Each row gives the pin nearest its limit.
 =====  ===============  ===================================================  =====  =====  ===============================================  =====  ========
 Mode   Corner           Slew pin                                             Slew   Limit  Capacitance pin                                  fF     Limit fF
 =====  ===============  ===================================================  =====  =====  ===============================================  =====  ========
-func   slow_1p08V_125C  ``u_bank_switch._2120_/B1``                          0.750  0.800  ``g_bank[3].u_lookup.u_sram.u_macro/A_DOUT[0]``  36.46  64.00
-func   typ_1p20V_25C    ``g_landing[3].u_landing.u_sram.u_macro/B_DIN[24]``  0.230  0.476  ``g_bank[3].u_lookup.u_sram.u_macro/A_DOUT[0]``  33.01  64.00
+func   slow_1p08V_125C  ``u_bank_switch._2120_/B1``                          0.751  0.800  ``g_bank[3].u_lookup.u_sram.u_macro/A_DOUT[0]``  36.46  64.00
+func   typ_1p20V_25C    ``g_landing[3].u_landing.u_sram.u_macro/B_DIN[24]``  0.231  0.476  ``g_bank[3].u_lookup.u_sram.u_macro/A_DOUT[0]``  33.01  64.00
 func   fast_1p32V_m40C  ``g_landing[3].u_landing.u_sram.u_macro/B_DIN[24]``  0.150  0.380  ``g_bank[3].u_lookup.u_sram.u_macro/A_DOUT[0]``  29.59  64.00
-shift  slow_1p08V_125C  ``u_bank_switch._2120_/B1``                          0.750  0.800  ``g_bank[3].u_lookup.u_sram.u_macro/A_DOUT[0]``  36.46  64.00
-shift  typ_1p20V_25C    ``g_landing[3].u_landing.u_sram.u_macro/B_DIN[24]``  0.230  0.476  ``g_bank[3].u_lookup.u_sram.u_macro/A_DOUT[0]``  33.01  64.00
+shift  slow_1p08V_125C  ``u_bank_switch._2120_/B1``                          0.751  0.800  ``g_bank[3].u_lookup.u_sram.u_macro/A_DOUT[0]``  36.46  64.00
+shift  typ_1p20V_25C    ``g_landing[3].u_landing.u_sram.u_macro/B_DIN[24]``  0.231  0.476  ``g_bank[3].u_lookup.u_sram.u_macro/A_DOUT[0]``  33.01  64.00
 shift  fast_1p32V_m40C  ``g_landing[3].u_landing.u_sram.u_macro/B_DIN[24]``  0.150  0.380  ``g_bank[3].u_lookup.u_sram.u_macro/A_DOUT[0]``  29.59  64.00
 =====  ===============  ===================================================  =====  =====  ===============================================  =====  ========
 
 Clock tree
 ----------
 
-The largest mean insertion delay is 2.209 ns and the skew across the registers is 0.658 ns. The slowest clock pin transition at the typical corner is 76.4 ps. Port skew is the largest distance of a port register's clock from the mean.
+The largest mean insertion delay is 2.210 ns and the skew across the registers is 0.654 ns. The slowest clock pin transition at the typical corner is 76.5 ps. Port skew is the largest distance of a port register's clock from the mean.
 
 =====  ===============  =========  ==============  =========  =====
 Mode   Corner           Clock      Mean insertion  Port skew  Limit
 =====  ===============  =========  ==============  =========  =====
-func   slow_1p08V_125C  core_clk   2.209           0.244      0.500
-func   typ_1p20V_25C    core_clk   1.427           0.136      0.500
-func   fast_1p32V_m40C  core_clk   0.976           0.073      0.500
-shift  slow_1p08V_125C  shift_clk  2.209           0.244      1.200
-shift  typ_1p20V_25C    shift_clk  1.427           0.136      1.200
-shift  fast_1p32V_m40C  shift_clk  0.976           0.073      1.200
+func   slow_1p08V_125C  core_clk   2.210           0.245      0.500
+func   typ_1p20V_25C    core_clk   1.428           0.136      0.500
+func   fast_1p32V_m40C  core_clk   0.977           0.073      0.500
+shift  slow_1p08V_125C  shift_clk  2.210           0.245      1.200
+shift  typ_1p20V_25C    shift_clk  1.428           0.136      1.200
+shift  fast_1p32V_m40C  shift_clk  0.977           0.073      1.200
 =====  ===============  =========  ==============  =========  =====
 
 Hold cells
 ----------
 
-Hold buffers and delay cells number 773 of 111399 logic cells and take 9520.2 of 1720020.4 um2, a share of 0.553% against the limit of 2.0% (pass). The hold-cell check read ``build/needlefish_na/layout/results/ihp-sg13g2/needlefish_na/fifth/6_final.def``, which is the layout of the run.
+Hold buffers and delay cells number 805 of 111460 logic cells and take 9752.4 of 1721637.0 um2, a share of 0.566% against the limit of 2.0% (pass). The hold-cell check read ``build/needlefish_na/layout/results/ihp-sg13g2/needlefish_na/fifth/6_final.def``, which is the layout of the run.
 
 IR drop
 -------
@@ -82,6 +82,6 @@ IR drop
 ===  ======  =======  =======  ================================================
 Net  Drop %  Drop mV  Limit %  Worst at
 ===  ======  =======  =======  ================================================
-VDD  0.066   0.791    3        scan_in_buffer_9 (966.7, 37.308)
-VSS  0.059   0.708    3        clkbuf_6_5__f_clk_band_133847 (812.117, 1085.16)
+VDD  0.066   0.790    3        scan_in_buffer_11 (962.86, 37.308)
+VSS  0.059   0.714    3        clkbuf_6_5__f_clk_band_133847 (812.117, 1085.16)
 ===  ======  =======  =======  ================================================

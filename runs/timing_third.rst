@@ -1,7 +1,7 @@
 needlefish_na_third timing, third stepping revision
 ===================================================
 
-The third stepping revision of needlefish_na_third was judged by the sign-off run in ``build/signoff/needlefish_na_third``, with the verdict PASS. Its 3 inputs that git tracks match commit ``13d8ee4266``. This page was generated from that run by ``scripts/timing_summary.py``. Times are in ns.
+The third stepping revision of needlefish_na_third was judged by the sign-off run in ``build/signoff/needlefish_na_third``, with the verdict PASS. Its 3 inputs that git tracks match commit ``d5b7ef4dfb``. This page was generated from that run by ``scripts/timing_summary.py``. Times are in ns.
 
 Slack
 -----
@@ -11,33 +11,33 @@ Setup counts the recovery and output checks too, and hold the removal checks, as
 =====  ===============  =========  =========  ===========  ========  ========  ==========
 Mode   Corner           Setup WNS  Setup TNS  Setup fails  Hold WNS  Hold TNS  Hold fails
 =====  ===============  =========  =========  ===========  ========  ========  ==========
-func   slow_1p08V_125C  0.115      0.000      0 of 27117   0.203     0.000     0 of 27115
-func   typ_1p20V_25C    2.096      0.000      0 of 27117   0.096     0.000     0 of 27115
-func   fast_1p32V_m40C  2.584      0.000      0 of 27117   0.030     0.000     0 of 27115
-shift  slow_1p08V_125C  0.419      0.000      0 of 27116   0.203     0.000     0 of 26039
-shift  typ_1p20V_25C    1.946      0.000      0 of 27116   0.096     0.000     0 of 26039
-shift  fast_1p32V_m40C  2.812      0.000      0 of 27116   0.030     0.000     0 of 26039
+func   slow_1p08V_125C  0.170      0.000      0 of 27117   0.198     0.000     0 of 27115
+func   typ_1p20V_25C    2.281      0.000      0 of 27117   0.121     0.000     0 of 27115
+func   fast_1p32V_m40C  2.818      0.000      0 of 27117   0.053     0.000     0 of 27115
+shift  slow_1p08V_125C  0.416      0.000      0 of 27116   0.198     0.000     0 of 26039
+shift  typ_1p20V_25C    1.944      0.000      0 of 27116   0.121     0.000     0 of 26039
+shift  fast_1p32V_m40C  2.811      0.000      0 of 27116   0.053     0.000     0 of 26039
 =====  ===============  =========  =========  ===========  ========  ========  ==========
 
 Worst paths
 -----------
 
-=====  ===============  ============  =====  ===============================================================  ===============================================================
-Mode   Corner           Check         Slack  Startpoint                                                       Endpoint
-=====  ===============  ============  =====  ===============================================================  ===============================================================
-func   slow_1p08V_125C  setup         0.115  ``g_landing[0].u_landing.u_queue.group_addr[2]$_DFF_P_/Q``       ``g_landing[0].u_landing.u_queue.g_entry[0].odd[17]$_DFF_P_/D``
-func   slow_1p08V_125C  hold          0.203  ``g_landing[1].u_landing.u_queue.g_entry[9].even[1]$_DFF_P_/Q``  ``g_landing[1].u_landing.read_valid$_DFF_PN0_/SCD``
-func   typ_1p20V_25C    output setup  2.096  ``u_config.rsp_valid$_DFF_PN0_/Q``                               ``rsp_valid``
-func   typ_1p20V_25C    hold          0.096  ``drn_addr[47]``                                                 ``g_landing[5].u_landing.drain_addr[7]$_DFF_P_/D``
-func   fast_1p32V_m40C  output setup  2.584  ``u_config.rsp_valid$_DFF_PN0_/Q``                               ``rsp_valid``
-func   fast_1p32V_m40C  hold          0.030  ``drn_addr[47]``                                                 ``g_landing[5].u_landing.drain_addr[7]$_DFF_P_/D``
-shift  slow_1p08V_125C  recovery      0.419  ``rst_n``                                                        ``g_landing[1].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
-shift  slow_1p08V_125C  hold          0.203  ``g_landing[1].u_landing.u_queue.g_entry[9].even[1]$_DFF_P_/Q``  ``g_landing[1].u_landing.read_valid$_DFF_PN0_/SCD``
-shift  typ_1p20V_25C    recovery      1.946  ``rst_n``                                                        ``g_landing[1].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
-shift  typ_1p20V_25C    hold          0.096  ``drn_addr[47]``                                                 ``g_landing[5].u_landing.drain_addr[7]$_DFF_P_/D``
-shift  fast_1p32V_m40C  recovery      2.812  ``rst_n``                                                        ``g_landing[1].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
-shift  fast_1p32V_m40C  hold          0.030  ``drn_addr[47]``                                                 ``g_landing[5].u_landing.drain_addr[7]$_DFF_P_/D``
-=====  ===============  ============  =====  ===============================================================  ===============================================================
+=====  ===============  ========  =====  ===============================================================  ================================================================
+Mode   Corner           Check     Slack  Startpoint                                                       Endpoint
+=====  ===============  ========  =====  ===============================================================  ================================================================
+func   slow_1p08V_125C  setup     0.170  ``g_landing[1].u_landing.u_queue.group_addr[17]$_DFF_P_/Q``      ``g_landing[1].u_landing.u_queue.g_entry[2].even[17]$_DFF_P_/D``
+func   slow_1p08V_125C  hold      0.198  ``g_landing[1].u_landing.u_queue.g_entry[9].even[1]$_DFF_P_/Q``  ``g_landing[1].u_landing.read_valid$_DFF_PN0_/SCD``
+func   typ_1p20V_25C    setup     2.281  ``evt_valid[1]``                                                 ``g_ingress[1].u_ingress.evt_ready$_DFF_PN0_/D``
+func   typ_1p20V_25C    hold      0.121  ``g_landing[1].u_landing.u_queue.g_entry[9].even[1]$_DFF_P_/Q``  ``g_landing[1].u_landing.read_valid$_DFF_PN0_/SCD``
+func   fast_1p32V_m40C  setup     2.818  ``rsp_ready``                                                    ``u_config.rsp_valid$_DFF_PN0_/D``
+func   fast_1p32V_m40C  hold      0.053  ``g_bank[0].u_lookup.waiting_entry[5]$_DFF_P_/Q``                ``g_bank[0].u_lookup.u_sram.u_macro/A_ADDR[5]``
+shift  slow_1p08V_125C  recovery  0.416  ``rst_n``                                                        ``g_landing[1].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
+shift  slow_1p08V_125C  hold      0.198  ``g_landing[1].u_landing.u_queue.g_entry[9].even[1]$_DFF_P_/Q``  ``g_landing[1].u_landing.read_valid$_DFF_PN0_/SCD``
+shift  typ_1p20V_25C    recovery  1.944  ``rst_n``                                                        ``g_landing[1].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
+shift  typ_1p20V_25C    hold      0.121  ``g_landing[1].u_landing.u_queue.g_entry[9].even[1]$_DFF_P_/Q``  ``g_landing[1].u_landing.read_valid$_DFF_PN0_/SCD``
+shift  fast_1p32V_m40C  recovery  2.811  ``rst_n``                                                        ``g_landing[1].u_landing.drn_rvalid$_DFF_PN0_/RESET_B``
+shift  fast_1p32V_m40C  hold      0.053  ``g_bank[0].u_lookup.waiting_entry[5]$_DFF_P_/Q``                ``g_bank[0].u_lookup.u_sram.u_macro/A_ADDR[5]``
+=====  ===============  ========  =====  ===============================================================  ================================================================
 
 Transition and capacitance
 --------------------------
@@ -58,30 +58,30 @@ shift  fast_1p32V_m40C  ``g_landing[3].u_landing.u_sram.u_macro/B_DIN[24]``  0.1
 Clock tree
 ----------
 
-The largest mean insertion delay is 2.206 ns and the skew across the registers is 0.379 ns. The slowest clock pin transition at the typical corner is 65.9 ps. Port skew is the largest distance of a port register's clock from the mean.
+The largest mean insertion delay is 2.207 ns and the skew across the registers is 0.381 ns. The slowest clock pin transition at the typical corner is 68.2 ps. Port skew is the largest distance of a port register's clock from the mean.
 
 =====  ===============  =========  ==============  =========  =====
 Mode   Corner           Clock      Mean insertion  Port skew  Limit
 =====  ===============  =========  ==============  =========  =====
-func   slow_1p08V_125C  core_clk   2.206           0.224      0.500
+func   slow_1p08V_125C  core_clk   2.207           0.224      0.500
 func   typ_1p20V_25C    core_clk   1.426           0.125      0.500
-func   fast_1p32V_m40C  core_clk   0.975           0.069      0.500
-shift  slow_1p08V_125C  shift_clk  2.206           0.224      1.200
+func   fast_1p32V_m40C  core_clk   0.976           0.069      0.500
+shift  slow_1p08V_125C  shift_clk  2.207           0.224      1.200
 shift  typ_1p20V_25C    shift_clk  1.426           0.125      1.200
-shift  fast_1p32V_m40C  shift_clk  0.975           0.069      1.200
+shift  fast_1p32V_m40C  shift_clk  0.976           0.069      1.200
 =====  ===============  =========  ==============  =========  =====
 
 Hold cells
 ----------
 
-Hold buffers and delay cells number 701 of 109155 logic cells and take 8362.6 of 1693653.5 um2, a share of 0.494% against the limit of 2.0% (pass). The hold-cell check read ``build/needlefish_na/layout/results/ihp-sg13g2/needlefish_na/third/6_final.def``, which is the layout of the run.
+Hold buffers and delay cells number 733 of 109191 logic cells and take 8594.8 of 1695061.5 um2, a share of 0.507% against the limit of 2.0% (pass). The hold-cell check read ``build/needlefish_na/layout/results/ihp-sg13g2/needlefish_na/third/6_final.def``, which is the layout of the run.
 
 IR drop
 -------
 
-===  ======  =======  =======  ================================================
+===  ======  =======  =======  ==========================================================
 Net  Drop %  Drop mV  Limit %  Worst at
-===  ======  =======  =======  ================================================
-VDD  0.066   0.789    3        scan_in_buffer_11 (962.86, 37.308)
-VSS  0.054   0.651    3        clkbuf_6_5__f_clk_band_133847 (812.117, 1085.16)
-===  ======  =======  =======  ================================================
+===  ======  =======  =======  ==========================================================
+VDD  0.066   0.788    3        scan_in_buffer_11 (962.86, 37.308)
+VSS  0.054   0.647    3        clkbuf_0_g_landing_2__u_landing__00068_ (837.077, 1085.16)
+===  ======  =======  =======  ==========================================================
