@@ -134,12 +134,13 @@ Second set of cases
      - An asynchronous reset assertion changes a routing SRAM enable inside
        its setup and hold window, and the routing SRAMs are never cleared.
      - serious
-     - Reset assertion is synchronized as well as its release. The paths
-       from the synchronizer through the register clear arcs to the SRAM
-       pins and output ports must also meet setup at the next edge.
+     - Reset assertion is synchronized as well as its release, and the
+       paths from the synchronizer through the register clear arcs to the
+       SRAM pins and output ports meet setup at the next edge.
      - ``+test=reset`` (reset in each cycle of a descriptor write) for the
-       function; ``make check-reset-paths`` for the timing, which every
-       released layout fails at the slow corner (``runs/reset_paths.rst``).
+       function; ``make check-reset-paths`` on every revision's final layout
+       for the timing (``runs/reset_paths.rst``); ``make xreset`` for what
+       the registers without reset take at the edge after the clears.
    * - S3
      - A scale or descriptor write overtakes a spike already accepted, so a
        run mixes old and new scales.

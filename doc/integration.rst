@@ -213,11 +213,11 @@ from the mean.
 Revision                Slow           Typical        Fast
                         mean / skew    mean / skew    mean / skew
 ======================  =============  =============  =============
-``base``, ``eco``       2.204 / 0.224  1.424 / 0.126  0.974 / 0.069
-``third``               2.206 / 0.224  1.426 / 0.125  0.975 / 0.069
-``fourth``, ``fifth``   2.209 / 0.244  1.427 / 0.136  0.976 / 0.073
-``compact``             2.251 / 0.148  1.442 / 0.089  0.977 / 0.067
-``lp``                  2.362 / 0.246  1.540 / 0.138  1.062 / 0.106
+``base``, ``eco``       2.204 / 0.225  1.425 / 0.126  0.975 / 0.070
+``third``               2.207 / 0.224  1.426 / 0.125  0.976 / 0.069
+``fourth``, ``fifth``   2.210 / 0.245  1.428 / 0.136  0.977 / 0.073
+``compact``             2.273 / 0.150  1.462 / 0.087  0.995 / 0.066
+``lp``                  2.363 / 0.245  1.541 / 0.137  1.062 / 0.106
 ======================  =============  =============  =============
 
 Balance the clock of your registers that face the block to the mean insertion
@@ -227,7 +227,8 @@ add comes out of the budgets or the hold margin. A top balanced to the base
 has the low-power revision's reference register 0.16 ns late at the slow
 corner and 0.09 ns late at the fast corner. ``make check-clocks`` reads the
 mean over every register with its own extraction, slightly above the
-sign-off's (base 2.226 ns, low-power revision 2.386 ns at the slow corner).
+sign-off's (second stepping 2.227 ns, low-power revision 2.387 ns at the
+slow corner).
 
 Reset and scan
 --------------
@@ -299,17 +300,16 @@ ends that miss the new uncertainty, and reroutes only the nets it changed.
 Sign-off holds it to the base's logic, pins, pin order, outline and clock
 tree, with at most 3,271 cells added and resized and 2,180 moved. The ECO's
 own counts against the base, from the sign-off run of the second stepping, are
-39 cells added, 21 resized and 2 moved. Its 39 buffers and 21 resized drivers
-are on data nets only, so the port timing and clock figures of the two
-revisions agree, and hold differs by the 0.02 ns of added uncertainty
-(+0.050 ns in the base and +0.030 ns in the second stepping at the fast
-corner).
+38 cells added, 129 resized and 55 moved. They are on data nets only, so the
+port timing and clock figures of the two revisions agree, and hold differs by
+the 0.02 ns of added uncertainty (+0.073 ns in the base and +0.053 ns in the
+second stepping at the fast corner).
 
-The third stepping keeps the second stepping's constraints. Its ECO adds 16
-scan flops, 134 gates, 15 repair buffers and 7 clock leaf buffers, resizes 7
-cells and moves 1, so its port timing agrees with the second stepping's
-within the sign-off's rounding (port skew 0.224 ns in both). Software can
-tell it apart by ``STATE[19:16]``, which reads 1.
+The third stepping keeps the second stepping's constraints. Its ECO adds 173
+cells (16 scan flops and 7 clock leaf buffers among them), removes 26,
+resizes 70 and moves 29, so its port timing agrees with the second stepping's
+within the sign-off's rounding (port skew 0.224 ns against 0.225 ns).
+Software can tell it apart by ``STATE[19:16]``, which reads 1.
 
 Each revision's sign-off figures are in its own summary, "needlefish_na
 timing, base revision", "needlefish_na_eco timing, eco revision" and
@@ -322,14 +322,15 @@ were judged against different limits.
 What is open
 ------------
 
-Both revisions passed the sign-off command's whole run. These items stay
+Every revision passed the sign-off command's whole run. These items stay
 open:
 
 - Global routing of the base ends with 4 gcell edges at SRAM corners 5
   tracks over the adjusted capacity, with free tracks on each and no
   detailed-routing violation. Three attempts to remove it are recorded in
-  "Global-route overflow at the SRAM corners". The ECO reroutes only its own
-  nets on the same layout.
+  "Global-route overflow at the SRAM corners". The ECOs reroute only their
+  own nets on the same layout. The compact derivative ends 5 tracks over on
+  5 gcell edges, also without a detailed-routing violation.
 - The Liberty models cover the functional mode only, and their inputs switch
   ideally, so a top must time its own drivers and the shift mode on the
   netlist.

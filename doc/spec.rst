@@ -201,6 +201,14 @@ enable inside the SRAM's setup and hold window and leave a routing descriptor
 half written, and the routing SRAMs are not cleared after reset. In scan mode
 the synchronizer is bypassed.
 
+The registers that the reset clears at E+1 move the SRAM enables and
+addresses and the output ports in the same cycle, so every path from the
+synchronizer's second stage through a register's clear pin to an SRAM input
+pin or an output port must meet setup at E+2, with the reset tree's delay in
+it. The timer follows a clear pin to the register's output only with clear
+arcs enabled. The flow's routed repair and the ECOs' repairs enable them, and
+``make check-reset-paths`` times these paths on every final layout.
+
 Clocks, modes and test
 ----------------------
 
@@ -355,7 +363,8 @@ The ECO runs in this order:
    wires, put the base fill back and fill the remaining gaps.
 
 Budgets count the base's placed standard cells other than fill, which is how
-the README counts placed instances: 109,036 in the routed base. The 12 SRAMs
+the README counts placed instances: 109,036 in the routed base of release 1.0,
+from which they were set. The 12 SRAMs
 are frozen and not counted. At most 3% (3,271) may be added or resized
 together, and at most 2% (2,180) moved. A cell counts as added when its
 instance name is not in the base, as resized when its master differs from the

@@ -120,19 +120,19 @@ F. Whole sign-off run             signed off  +0.181    0         +0.078     4 t
 The reset assertion path runs (``reset_paths.rst``) on the base, judged by
 ``make check-reset-paths`` at the slow corner (worst setup slack into the
 SRAM pins and into the output ports), with the router's count of the cells
-that each routed repair changed. None of these layouts is released:
+that each routed repair changed:
 
-============================================  ==========  =========  ==========  =============================
+============================================  ==========  =========  ==========  =========================
 Run                                           Stage       SRAM (ns)  Ports (ns)  Cells changed
-============================================  ==========  =========  ==========  =============================
-Released layout, commit ``51cea9d``           signed off  -0.561     -0.505      n/a
+============================================  ==========  =========  ==========  =========================
+Before, layouts of commit ``51cea9d``         signed off  -0.561     -0.505      n/a
 Clear arcs in the global-route repair         global rt   n/a        n/a         stopped at 8,388 buffers
 Routed repair, no extra margin                routed      -0.433     +0.113      91 resized
 Routed repair, 0.5 ns on all clear paths      routed      +0.587     +0.567      1,991 buffers, 1,132 resized
 Routed repair, 0.25 ns on all                 routed      -0.231     +0.342      223 resized
 0.5 ns SRAM, 0.25 ns ports                    routed      -0.068     +0.317      144 resized
 0.7 ns SRAM, 0.3 ns ports, exact extraction   signed off  +0.257     +0.409      175 resized, 4 buffers
-============================================  ==========  =========  ==========  =============================
+============================================  ==========  =========  ==========  =========================
 
 Records: ``sizing.rst`` (queue depth), ``placement.rst`` (floorplan and
 placement), ``cts_route.rst`` (clock tree, reset tree and routing),
@@ -148,4 +148,5 @@ whole runs), ``release.rst`` (the release runs of both configurations), ``compac
 ``fourth_fifth.rst``, ``timing_fourth.rst`` and ``timing_fifth.rst`` (the
 fourth and fifth steppings' runs and timing summaries), ``power.rst`` (power
 breakdowns), ``lp.rst`` and ``timing_lp.rst`` (the low-power revision's runs and timing
-summary), ``reset_paths.rst`` (the reset assertion paths).
+summary), ``reset_paths.rst`` (the reset assertion paths on every
+revision).

@@ -10,50 +10,20 @@ stops at a register's clear pin unless its clear arcs are enabled
 (``sta_preset_clear_arcs_enabled``), and no constraint, flow script or check
 enabled them, so these paths had never been timed.
 
-``make check-reset-paths`` (``scripts/check_reset_paths.tcl``) times them:
-from the second stage, through any clear or preset pin, to every SRAM input
-pin and every output port, in the functional mode at the slow and fast
+``make check-reset-paths`` (``scripts/check_reset_paths.tcl``) times them
+now: from the second stage, through any clear or preset pin, to every SRAM
+input pin and every output port, in the functional mode at the slow and fast
 corners, with the revision's own functional constraints (5% OCV, 0.24 ns
-setup uncertainty) and the sign-off's RC scaling (1.12 and 0.88 of the kit's
-nominal capacitance). It fails on a negative slack, on a group that no path
-reaches and on a corner that returns no readable verdict.
-``check-reset-paths-self`` cuts the period to 5.0 ns on the same layout and
-must see it fail; on the base it failed with -2.74 ns into the SRAM pins and
--2.59 ns into the ports. The target runs on the base by default; another
-revision's final layout is checked with that revision's ``CHECK_RESULTS``,
-``CHECKS_DIR`` and ``RESET_SDC`` (``eco/sdc/func.sdc`` for the second to
-fifth steppings, ``flow/compact/sdc/func.sdc`` for the compact derivative and
-the low-power revision).
-
-Every released layout fails it at the slow corner, so CI and ``make
-signoff`` do not run it yet, and the interface's statement that no SRAM
-access is cut off at reset assertion does not hold for the current layouts
-at that corner.
-
-Figures
--------
-
-Worst setup slack at the slow corner on the final layouts of commit
-``51cea9d`` (the released layouts). The fast corner passes with at least
-1.8 ns into the ports and 4.4 ns into the SRAM pins, and hold passes at both
-corners with at least 0.89 ns.
-
-=========================  ============  ============
-Revision                   SRAM pins     Ports
-=========================  ============  ============
-Base                       -0.561        -0.505
-Second stepping            -0.561        -0.505
-Compact derivative         -0.552        -0.604
-Third stepping             -0.569        -0.510
-Fourth stepping            -0.603        -0.614
-Fifth stepping             -0.603        -0.621
-Low-power revision         +0.778        -0.185
-=========================  ============  ============
+setup uncertainty) and the sign-off's RC scaling (1.12 and 0.88 of the
+kit's nominal capacitance). It fails on a negative slack, on a group that no
+path reaches and on a corner that returns no readable verdict.
+``check-reset-paths-self`` cuts the period to 5.0 ns and must see it fail.
 
 Cause
 -----
 
-The worst path of the base into an SRAM pin:
+On the layouts of commit ``51cea9d`` every revision failed at the slow
+corner. The worst path of the base into an SRAM pin:
 
 .. code-block:: text
 
@@ -67,24 +37,33 @@ The worst path of the base into an SRAM pin:
 The reset tree reaches the clear pins about 2.1 ns after the clock, and the
 cones of the cleared registers (the queue's occupancy into the counter
 SRAMs' address select, the response register into ``rsp_valid`` and
-``rsp_data``) were sized for a launch at the clock, with inverters of drive 1
-on loads of 80 fF. Their delay grows fast with load: one address path read
-+0.45 ns at nominal capacitance and -0.07 ns at 1.12 times it.
+``rsp_data``) had been sized for a launch at the clock, with inverters of
+drive 1 on loads of 80 fF. Their delay grows fast with load: one address path
+read +0.45 ns at nominal capacitance and -0.07 ns at 1.12 times it.
 
-Repair runs
------------
+Fix
+---
 
-The repair times these paths in the flow's routed repair and in the second
-to fourth steppings' ECO repairs: a flow script enables the clear arcs,
-holds ``scan_mode`` low and leaves the clear paths into flop data pins out
-of the repair (such a flop is held by its clear, or has no reset and holds
-nothing read before it is written again), and the routed repair asks a
-margin of the clear paths with the router's ``set_path_margin``. Runs on the
-base, judged by the check at the slow corner:
+The routed repair of the flow (``tools/post_route.tcl``) and the hold and
+setup repairs of the second, third and fourth steppings' ECOs now source
+``flow/scripts/reset_paths.tcl``, which enables the clear arcs, holds
+``scan_mode`` low and leaves the clear paths into flop data pins out of the
+repair. Those paths end at a flop that either is held by its clear from E+1
+until the reset ends or has no reset and holds nothing that is read before it
+is written again after the reset. Repaired, they would have taken thousands
+of buffers (the first attempt below). The exception lives only in the
+repairing session and is taken out before anything is timed or written. The
+routed repair asks 0.7 ns more of the clear paths into SRAM pins and 0.3 ns
+more of those into ports, and extracts every net exactly. The fifth stepping
+changes metal only and inherits the fourth stepping's cells.
 
-============================================  ============  ============  =============================
+Attempts on the base, judged by the check at the slow corner (SRAM pins,
+output ports):
+
+============================================  ============  ============  =========================
 Repair setting                                SRAM (ns)     Ports (ns)    Cells changed
-============================================  ============  ============  =============================
+============================================  ============  ============  =========================
+Before (commit ``51cea9d``)                   -0.561        -0.505        n/a
 Clear arcs in the global-route repair         n/a           n/a           stopped: 3,065 ends,
                                                                           8,388 buffers
 Routed repair, no extra margin                -0.433        +0.113        91 resized
@@ -92,35 +71,64 @@ Routed repair, 0.5 ns on all clear paths      +0.587        +0.567        1,991 
 Routed repair, 0.25 ns on all                 -0.231        +0.342        223 resized
 0.5 ns SRAM, 0.25 ns ports                    -0.068        +0.317        144 resized
 0.7 ns SRAM, 0.3 ns ports, exact extraction   +0.257        +0.409        175 resized, 4 buffers
-============================================  ============  ============  =============================
+============================================  ============  ============  =========================
 
 The global-route attempt held no exception, so the clear paths into the queue
-entries' data flops (up to -1.8 ns) took the repair, and it was stopped.
+entries' data flops (up to -1.8 ns) took the repair, and it was stopped. The
+cell counts are the router's; each routed attempt also padded 32 hold ends.
 
-With the last setting all seven layouts were built again from their global
-route, and the check passed on each (slow corner, SRAM pins and ports): base
-+0.257 and +0.409 ns, second stepping +0.275 and +0.409, compact derivative
-+0.745 and +0.464, third stepping +0.259 and +0.391, fourth and fifth
-+0.200 and +0.278, low-power revision +0.903 and +0.315. The sign-off
-command's whole run passed on all seven (setup at the slow corner from
-+0.019 ns in the low-power revision to +0.258 ns in the compact derivative).
-The project's routed-layout gate then failed twice on the flow's own report at
-the slow corner: the low-power revision at -0.001 ns, on a routing SRAM
-address behind a hold delay cell that the repair added while it chased its
-0.3 ns setup aim plus the reset margins, and the third stepping at -0.004 ns.
-A low-power run without the extra reset margins read +0.225 ns in the flow
-report, passed the gate and the check (+0.960 and +0.406 ns), and the third
-stepping's miss was not yet mended. These layouts are therefore not released:
-the repair, its scripts and the layouts stay outside the main line until the
-third stepping's ECO, and the fourth and fifth steppings built on it, pass
-every gate and are signed off again.
+Results
+-------
+
+Worst setup slack of ``make check-reset-paths`` at the slow corner, before
+(layouts of commit ``51cea9d``) and after. The base, second stepping, compact
+derivative and low-power layouts after are those that commit ``c25fece``
+builds, the third, fourth and fifth steppings' those of commit ``ccadb5d``.
+The fast corner passes with at least 2.004 ns into the ports and 4.758 ns
+into the SRAM pins in every revision, and hold with at least 0.880 ns.
+
+=========================  ============  ============  ============  ============
+Revision                   SRAM before   SRAM after    Ports before  Ports after
+=========================  ============  ============  ============  ============
+Base                       -0.561        +0.257        -0.505        +0.409
+Second stepping            -0.561        +0.275        -0.505        +0.409
+Compact derivative         -0.552        +0.745        -0.604        +0.464
+Third stepping             -0.569        +0.259        -0.510        +0.408
+Fourth stepping            -0.603        +0.204        -0.614        +0.295
+Fifth stepping             -0.603        +0.204        -0.621        +0.295
+Low-power revision         +0.778        +0.960        -0.185        +0.406
+=========================  ============  ============  ============  ============
+
+The compact derivative and the low-power revision repair with a setup aim of
+0.3 ns (``ROUTED_SETUP_MARGIN``). The derivative adds the path margins to it,
+and its repair spent 1,073 buffers and 2,223 resized cells in its second
+round. The low-power revision asks no extra margin of these paths: with
+the base's 0.7 and 0.3 ns on top of its aim, its repair stopped after one
+round short of the aim and left the flow's own report at -0.001 ns on a
+routing SRAM's address, and with its aim alone the paths meet as above.
+
+The third stepping's ECO first aimed its setup repair 20 ps past zero, as
+the second stepping's does. On the repaired base it left a queue entry's path
+(``drain_valid`` into ``g_entry[4].even[17]`` of landing unit 1) at +0.020 ns
+by its own estimate, and the routed wires of the nets it changed took 24 ps
+off that, so the flow's report and the routed-layout gate read -0.004 ns.
+It now aims 50 ps past zero. The flow reports at the slow corner then read
++0.068 ns (third) and +0.058 ns (fourth and fifth), and every routed-layout
+gate passes.
 
 What is not checked
 -------------------
 
-- The clear paths into flop data pins are not judged. The check notes the
-  worst, -1.9 ns at the slow corner in the base, into a queue entry's data
-  flop. That these values are never used rests on reasoning, not on a test.
-- The clear paths into clock-gate enables are neither judged nor noted.
+- The clear paths into flop data pins are not timed. A flop with a clear is
+  held by it from E+1 until the reset ends, which the cell's asynchronous
+  clear guarantees. For the 717 registers without a reset, ``make xreset``
+  fills every one with X, and then with random bits, at E+2 of a reset in
+  seven kinds of traffic and checks the outputs, status registers and
+  drained counts after release (``tests/xcheck/README.rst``, 200 checks
+  passed at commit ``354b429``). The check notes the worst of these paths,
+  -1.835 ns at the slow corner in the base, into a queue entry's data flop.
+  The bench fills once at E+2, and reset during a scale write or a long
+  chain walk was not run.
+- The clear paths into clock-gate enables are repaired but not judged.
 - The check uses the kit's nominal extraction rules scaled as the sign-off
   scales them, not the sign-off's own extraction.
