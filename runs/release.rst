@@ -347,3 +347,13 @@ A rehearsal of CI on a fresh clone of commit ``cca9368`` (the reset assertion
 check outside CI, the documents corrected) with an empty home folder ended
 with exit 0 in about 45 minutes; it rebuilt the six released final DEFs as
 recorded.
+
+Release 1.5 was not taken through the release runs (``--release``) or
+``make signoff`` on a fresh clone. A rehearsal of CI on a fresh clone of
+commit ``73ead63`` (the reset assertion repair, the sign-off runs' records
+and the new released-layout list) with an empty home folder ended with exit
+0 in 3,009 s (50 minutes). It rebuilt the six released final DEFs as
+recorded in that list, ran ``check-reset-paths`` on the base, second
+stepping, compact derivative and low-power layouts with the figures of
+``reset_paths.rst``, saw ``check-reset-paths-self`` fail at a 5.0 ns period
+(-2.743 and -2.591 ns), and passed ``xreset`` and its three companions.
