@@ -250,7 +250,7 @@ module xreset_tb;
 
   // Send the first words of a descriptor write, all four unless cut short
   task automatic write_descriptor(input int bank, input int entry, input logic [35:0] d,
-                                  input int words = 4);
+                                  input int words = 4, input bit applied = 1'b1);
     logic [15:0] packet [4];
     packet[0] = {4'h9, 1'b0, 2'(bank), 9'(entry)};
     packet[1] = {4'hc, d[11:0]};
@@ -258,15 +258,31 @@ module xreset_tb;
     packet[3] = {4'hc, d[35:24]};
     for (int w = 0; w < words; w++)
       send_event(0, packet[w]);
-    if (words == 4) begin
+    if (words == 4 && applied) begin
       table_model[bank][entry] = d;
       table_known[bank][entry] = 1'b1;
     end
   endtask
 
+  function automatic logic [15:0] scale_word(input int core, input int value);
+    return {4'ha, 1'b0, 3'(core), 8'(value)};
+  endfunction
+
   task automatic write_scale(input int core, input int value);
-    send_event(0, {4'ha, 1'b0, 3'(core), 8'(value)});
+    send_event(0, scale_word(core, value));
     scale_model[core] = value;
+  endtask
+
+  // Offer a word for one cycle only
+  // Used where reset follows, so that a word the block did not take is not taken after release.
+  task automatic offer_once(input int port, input logic [15:0] word, output bit taken, output int taken_edge);
+    evt_valid[port] = 1'b1;
+    evt_data[16*port +: 16] = word;
+    taken = evt_ready[port] === 1'b1;
+    taken_edge = cycle + 1;
+    @(negedge clk);
+    evt_valid[port] = 1'b0;
+    evt_data[16*port +: 16] = '0;
   endtask
 
   task automatic spike(input int port, input int axon, input int parity);
@@ -349,6 +365,8 @@ module xreset_tb;
     @(negedge clk);
   endtask
 
+  int reset_edge = 0;
+
   // Assert rst_n for the minimum length and fill at E+2
   // Called at a falling edge, so that E is the next rising edge.
   task automatic pulse_reset(input string text);
@@ -356,6 +374,7 @@ module xreset_tb;
     int probed;
     bit order_ok;
     rst_n = 1'b0;
+    reset_edge = cycle + 1;
     @(posedge clk);
     #0.5;
     order_ok = dut.u_reset_sync.stage1 === 1'b0 && dut.u_reset_sync.stage2 === 1'b1;
@@ -445,7 +464,96 @@ module xreset_tb;
     end
   endtask
 
+  // Long chain in bank 2, head at entry 20
+  localparam int LONG_AXON = 4 * 20 + 2;
+  localparam int LONG_DESCRIPTORS = 120;
+  int long_walk_edges;
+
+  task automatic write_long_chain();
+    for (int k = 0; k < LONG_DESCRIPTORS; k++) begin
+      int entry = k == 0 ? 20 : 199 + k;
+      int weight = (k % 2 ? -1 : 1) * (1 + k % 4);
+      write_descriptor(2, entry, descriptor(k % 8, (41 * k) % 480, k % 5, weight, 200 + k,
+                                            k == LONG_DESCRIPTORS - 1));
+    end
+  endtask
+
+  // Drain requests and returns around a reset
+  int          drain_edge [$];
+  int          drain_unit [$];
+  logic [31:0] drain_want [$];
+  logic [31:0] returns [int];
+  bit          drain_record = 1'b0;
+  int          drain_units [] = '{0, 3, 5, 6};
+  int          drain_base [] = '{0, 32, 100, 1};
+
+  always @(negedge clk) begin
+    if (drain_record) begin
+      for (int u = 0; u < 8; u++)
+        if (drn_rvalid[u] === 1'b1)
+          returns[8 * cycle + u] = drn_rdata[32*u +: 32];
+      if (cycle > reset_edge + 3 && drn_ready === 1'b1)
+        drain_record = 1'b0;
+    end
+  end
+
+  // Request one word a cycle on each of four units, toggling drn_half
+  task automatic drain_stream(input int requests, input bit first_half);
+    for (int k = 0; k < requests; k++) begin
+      drn_half = first_half ^ 1'(k);
+      drn_valid = '0;
+      foreach (drain_units[i]) begin
+        int u = drain_units[i];
+        int w = drain_base[i] + k;
+        drn_valid[u] = 1'b1;
+        drn_addr[8*u +: 8] = 8'(w);
+        if (drn_ready === 1'b1) begin
+          drain_edge.push_back(cycle + 1);
+          drain_unit.push_back(u);
+          drain_want.push_back({16'(expected[u][drn_half][2*w + 1]), 16'(expected[u][drn_half][2*w])});
+        end
+      end
+      @(negedge clk);
+    end
+    drn_valid = '0;
+  endtask
+
+  // Requests before E-2 return their word after edge 3, later ones return nothing
+  task automatic check_drain_returns(input string text);
+    int returned = 0;
+    int silent = 0;
+    int wrong = 0;
+    foreach (drain_edge[i]) begin
+      int key = 8 * (drain_edge[i] + 3) + drain_unit[i];
+      bit due = drain_edge[i] <= reset_edge - 3;
+      if (due && returns.exists(key) && returns[key] === drain_want[i]) begin
+        returned++;
+      end else if (!due && !returns.exists(key)) begin
+        silent++;
+      end else begin
+        wrong++;
+        if (wrong <= 5)
+          $display("xreset: %s: drain on unit %0d accepted at E%0d returned %s, expected %s",
+                   text, drain_unit[i], drain_edge[i] - reset_edge,
+                   returns.exists(key) ? $sformatf("%h", returns[key]) : "nothing",
+                   due ? $sformatf("%h", drain_want[i]) : "nothing");
+      end
+      returns.delete(key);
+    end
+    foreach (returns[key])
+      $display("xreset: %s: stray read data on unit %0d at E%0d", text, key % 8, key / 8 - reset_edge);
+    result(wrong == 0 && returns.size() == 0 && returned + silent > 0,
+           $sformatf("%s: %0d drains returned their word, %0d returned none, %0d wrong, %0d stray",
+                     text, returned, silent, wrong, returns.size()));
+    drain_edge.delete();
+    drain_unit.delete();
+    drain_want.delete();
+    returns.delete();
+  endtask
+
   int spike_delays [] = '{1, 3, 5, 8, 12};
+  int walk_delays [3];
+  int scale_delays [4];
 
   initial begin
     rst_n = 1'b0;
@@ -486,6 +594,20 @@ module xreset_tb;
     write_descriptor(2, 2, descriptor(6, 2, 63, 1, 0, 1'b1));
     write_descriptor(3, 2, descriptor(3, 70, 2, 2, 0, 1'b1));
     write_descriptor(0, 3, descriptor(5, 100, 1, 1, 0, 1'b1));
+    write_long_chain();
+
+    // Time one walk of the long chain and check its counts
+    spike(0, LONG_AXON, 0);
+    repeat (2) @(negedge clk);
+    long_walk_edges = 2;
+    while (drn_pending !== 2'b00 && long_walk_edges < 2000) begin
+      @(negedge clk);
+      long_walk_edges++;
+    end
+    $display("xreset: long chain of %0d descriptors landed %0d edges after its spike", LONG_DESCRIPTORS, long_walk_edges);
+    drain_all("power-up, long chain");
+    walk_delays = '{3, long_walk_edges / 3, 2 * long_walk_edges / 3};
+    scale_delays = '{10, long_walk_edges - 12, long_walk_edges - 8, long_walk_edges - 4};
 
     for (int pass = 0; pass < 2; pass++) begin
       automatic string fill = pass == 0 ? "X" : "random";
@@ -556,6 +678,103 @@ module xreset_tb;
         result(rsp_valid === 1'b1, $sformatf("%s: response waits before reset", text));
         pulse_reset(text);
         check_after_reset(text);
+      end
+
+      // Scale write, E around the edge A that accepts the SCALE word
+      for (int offset = -1; offset <= 4; offset++) begin
+        automatic string text = $sformatf("%s fill, scale write, E at A%s%0d", fill, offset < 0 ? "" : "+", offset);
+        automatic bit taken;
+        automatic int taken_edge;
+        fork
+          begin
+            @(negedge clk);
+            offer_once(0, scale_word(2, 7), taken, taken_edge);
+          end
+          begin
+            repeat (offset + 1) @(negedge clk);
+            pulse_reset(text);
+          end
+        join
+        $display("xreset: %s: SCALE word %s", text,
+                 taken ? $sformatf("taken at E%s%0d", taken_edge < reset_edge ? "" : "+", taken_edge - reset_edge) : "not taken");
+        check_after_reset(text);
+      end
+
+      // Scale write applied before the reset
+      begin
+        automatic string text = $sformatf("%s fill, scale write applied", fill);
+        write_scale(2, 7);
+        spike(0, 5, 0);
+        wait_quiet(text);
+        drain_all($sformatf("%s, scale 7 before reset", text));
+        pulse_reset(text);
+        check_after_reset(text);
+      end
+
+      // Scale write held back by a long walk, E at S+10 and close to the walk's end
+      foreach (scale_delays[d]) begin
+        automatic string text = $sformatf("%s fill, scale write behind a long walk, E at S+%0d", fill, scale_delays[d]);
+        automatic int start;
+        spike(0, LONG_AXON, 0);
+        start = cycle;
+        send_event(0, scale_word(2, 7));
+        $display("xreset: %s: SCALE word taken by S+%0d", text, cycle - start);
+        while (cycle < start + scale_delays[d] - 1)
+          @(negedge clk);
+        pulse_reset(text);
+        check_after_reset(text);
+      end
+
+      // Reset during the walk of the long chain, with traffic
+      foreach (walk_delays[d]) begin
+        automatic string text = $sformatf("%s fill, long walk, E at S+%0d", fill, walk_delays[d]);
+        automatic int start;
+        automatic bit walking;
+        spike(0, LONG_AXON, 0);
+        start = cycle;
+        start_traffic();
+        // Rewrite a descriptor at the middle point and keep the old one in the model
+        // The write waits for the walk to end, so the reset loses it.
+        if (d == 1) begin
+          write_descriptor(3, 2, descriptor(3, 80, 3, 9, 0, 1'b1), 4, 1'b0);
+          $display("xreset: %s: rewrite of entry 2 in bank 3 taken by S+%0d, behind the walk", text, cycle - start);
+        end
+        while (cycle < start + walk_delays[d] - 1)
+          @(negedge clk);
+        traffic_on = 1'b0;
+        walking = drn_pending[0] === 1'b1;
+        pulse_reset(text);
+        result(walking, $sformatf("%s: drn_pending[0] high at E", text));
+        check_after_reset(text);
+        spike(0, LONG_AXON, 1);
+        wait_quiet($sformatf("%s, long chain after release", text));
+        drain_all($sformatf("%s, long chain after release", text));
+      end
+
+      // Drains on four units with drn_half toggling, held on through E+1
+      for (int lead = 2; lead <= 5; lead++) begin
+        automatic string text = $sformatf("%s fill, drains with drn_half toggling, E at A+%0d", fill, lead);
+        spike(1, 4, 0);
+        spike(1, 4, 0);
+        spike(1, 4, 1);
+        spike(2, 6, 0);
+        spike(2, 6, 1);
+        spike(2, 6, 1);
+        spike(3, 10, 0);
+        spike(3, 10, 0);
+        spike(3, 10, 1);
+        wait_quiet(text);
+        reset_edge = 1 << 30;
+        drain_record = 1'b1;
+        fork
+          drain_stream(lead + 3, 1'(lead));
+          begin
+            repeat (lead) @(negedge clk);
+            pulse_reset(text);
+          end
+        join
+        check_after_reset(text);
+        check_drain_returns(text);
       end
     end
 
