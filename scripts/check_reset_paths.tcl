@@ -169,6 +169,42 @@ if {[info exists ::env(RESET_SCENE)]} {
         note [format "other registers setup worst slack %7.3f ns, at %s (not judged)" \
             [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
     }
+
+    # Note the clear paths into the clock gates' enables
+    # A late enable at E+2 can only change the clock of the gated registers in that cycle, and a
+    # register without a reset may take any value there, as for the data pins above.
+    set gate_pins {}
+    foreach cell [get_cells -hierarchical *] {
+        if {![string match *lgcp* [get_property $cell ref_name]]} continue
+        lappend gate_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+    }
+    if {![llength $gate_pins]} {
+        stop "no clock gate enable pin found"
+    }
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -from $start -through $clear_pins -to $gate_pins -path_delay $delay \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+        if {![llength $ends]} {
+            stop "no path through a clear arc reaches a clock gate enable"
+        }
+        set missed 0
+        set worst ""
+        foreach path_end $ends {
+            set slack [get_property $path_end slack]
+            if {![string is double -strict $slack]} {
+                stop "unreadable slack '$slack' at a clock gate enable"
+            }
+            if {$slack < 0.0} {
+                incr missed
+            }
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set endpoint [get_full_name [get_property $path_end endpoint]]
+            }
+        }
+        note [format "clock gates  %-5s worst slack %7.3f ns over %d enables, %d below zero, at %s (not judged)" \
+            $check $worst [llength $ends] $missed $endpoint]
+    }
     close $results
     exit 0
 }
