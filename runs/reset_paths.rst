@@ -127,8 +127,29 @@ What is not checked
   drained counts after release (``tests/xcheck/README.rst``, 200 checks
   passed at commit ``354b429``). The check notes the worst of these paths,
   -1.835 ns at the slow corner in the base, into a queue entry's data flop.
-  The bench fills once at E+2, and reset during a scale write or a long
-  chain walk was not run.
-- The clear paths into clock-gate enables are repaired but not judged.
+  The bench fills once at E+2. It now also resets during scale writes, a
+  walk of 120 descriptors and drains with ``drn_half`` toggling (491 checks
+  passed at commit ``50c03f9``).
+- The clear paths into clock-gate enables are in the repair without extra
+  margin, and the check notes them without judging them. At the slow corner
+  on the layouts above (commit ``215ec12``, the check's own parasitics):
+
+  ==================  ==============  ===========================
+  Revision            Worst (ns)      Enables below zero
+  ==================  ==============  ===========================
+  Base                -0.256          19 of 357
+  Second stepping     +0.031          0
+  Compact derivative  +0.070          0
+  Third stepping      -0.005          1 (a bank-switch arbiter)
+  Fourth, fifth       +0.024          0
+  Low-power revision  +0.086          0 of 459
+  ==================  ==============  ===========================
+
+  The base's 19 are eight queue entries, four bank-switch arbiters, four
+  bank-switch entries and three lane skid entries. A late enable can clock
+  the gated registers once more in the cycle of E+2. The arbiters' priority
+  is cleared from E+1, and the entries hold no reset and sit behind valid
+  bits that the reset clears, so ``make xreset`` fills them. The fast corner
+  meets with at least 4.550 ns, and hold with at least 0.669 ns.
 - The check uses the kit's nominal extraction rules scaled as the sign-off
   scales them, not the sign-off's own extraction.
