@@ -348,12 +348,52 @@ check outside CI, the documents corrected) with an empty home folder ended
 with exit 0 in about 45 minutes; it rebuilt the six released final DEFs as
 recorded.
 
-Release 1.5 was not taken through the release runs (``--release``) or
-``make signoff`` on a fresh clone. A rehearsal of CI on a fresh clone of
-commit ``73ead63`` (the reset assertion repair, the sign-off runs' records
-and the new released-layout list) with an empty home folder ended with exit
-0 in 3,009 s (50 minutes). It rebuilt the six released final DEFs as
-recorded in that list, ran ``check-reset-paths`` on the base, second
-stepping, compact derivative and low-power layouts with the figures of
-``reset_paths.rst``, saw ``check-reset-paths-self`` fail at a 5.0 ns period
-(-2.743 and -2.591 ns), and passed ``xreset`` and its three companions.
+Release 1.5: release runs
+-------------------------
+
+The release runs of release 1.5, ``signoff run signoff/CONFIG.toml --release
+-j 12 --out build/signoff/CONFIG_release``, judged the seven layouts that
+commit ``ccadb5d`` builds (the final DEFs that ``tests/cases/released_layouts.sha256``
+records, and the low-power revision's ``e8fe24b5...``) with the inputs of
+commit ``5c581b5`` and the record that release 1.5's whole runs wrote to
+``runs/signoff.csv``. They ran one at a time, and all seven passed:
+
+=========================  ==========  ================================================  ========
+Configuration              Verdict     Checks                                            Time
+=========================  ==========  ================================================  ========
+``needlefish_na``          PASS        30 passed; not applicable: frozen, rebuilt,       1,977 s
+                                       levels, faults
+``needlefish_na_eco``      PASS        31 passed; not applicable: rebuilt, levels,       1,886 s
+                                       faults
+``needlefish_na_compact``  PASS        30 passed; not applicable: frozen, rebuilt,       1,410 s
+                                       levels, faults
+``needlefish_na_third``    PASS        31 passed; not applicable: rebuilt, levels,       1,742 s
+                                       faults
+``needlefish_na_fourth``   PASS        31 passed; not applicable: rebuilt, levels,       1,943 s
+                                       faults
+``needlefish_na_fifth``    PASS        31 passed; not applicable: rebuilt, levels,       1,995 s
+                                       faults
+``needlefish_na_lp``       PASS        31 passed; not applicable: rebuilt, levels,       1,844 s
+                                       faults
+=========================  ==========  ================================================  ========
+
+The record check passed in each, with 24, 25, 24, 25, 25, 25 and 24 figures
+within 2% of ``runs/signoff.csv``. The closing lines of the base's run::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS needlefish_na: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The pending rows of global-route overflow are the project's own figures,
+which the sign-off command does not judge, so they did not hold the runs
+back; they stay open in the README. ``make signoff`` on a fresh clone was
+not run for release 1.5.
+
+A rehearsal of CI on a fresh clone of commit ``73ead63`` (the reset
+assertion repair, the sign-off runs' records and the new released-layout
+list) with an empty home folder ended with exit 0 in 3,009 s (50 minutes).
+It rebuilt the six released final DEFs as recorded in that list, ran
+``check-reset-paths`` on the base, second stepping, compact derivative and
+low-power layouts with the figures of ``reset_paths.rst``, saw
+``check-reset-paths-self`` fail at a 5.0 ns period (-2.743 and -2.591 ns),
+and passed ``xreset`` and its three companions.
