@@ -397,3 +397,11 @@ It rebuilt the six released final DEFs as recorded in that list, ran
 low-power layouts with the figures of ``reset_paths.rst``, saw
 ``check-reset-paths-self`` fail at a 5.0 ns period (-2.743 and -2.591 ns),
 and passed ``xreset`` and its three companions.
+
+A second rehearsal of CI, on a fresh clone of commit ``81a4ba2`` (the
+free-space check, the wider reset bench and the clock-gate notes of the
+reset path check) with an empty home folder, ended with exit 0 in 3,167 s.
+It read 67 GB free against the 45 GB it asks for, rebuilt the six released
+final DEFs as recorded, gave the clock-gate figures of ``reset_paths.rst``
+on the layouts it checks, and passed ``xreset`` with 491 checks and
+``xreset-cover`` with 717 of 717 registers.
